@@ -7,6 +7,7 @@
     "rtl/clock_mux.sv",
     "rtl/credit_return.sv",
     "rtl/dl_control.sv",
+    "rtl/mbist_control.sv",
     "rtl/nooksack_dll.sv",
     "rtl/replay_buffer.sv",
     "rtl/reset_sync.sv",

@@ -21,6 +21,11 @@ module nooksack_dll
   input  logic [7:0]   scan_in,
   output logic [7:0]   scan_out,
 
+  // Memory test
+  input  logic         mbist_run,
+  output logic         mbist_done,
+  output logic [6:0]   mbist_fail,
+
   // PIPE, lclk
   input  logic [127:0] pipe_rx_data,
   input  logic [15:0]  pipe_rx_datak,
@@ -129,14 +134,42 @@ module nooksack_dll
     .rst_n_out (sclk_reset_n)
   );
 
+  // The memory test holds the lclk functional logic in reset, but never
+  // during a scan shift. The controller and the read-data registers that it
+  // compares at stay on lclk_reset_n.
+  logic func_hold;
+  logic lclk_func_reset_n;
+
+  assign lclk_func_reset_n = lclk_reset_n & (~func_hold | scan_en);
+
+  // Memory test rows, registered in u_mbist beside each macro row
+  logic                    stage_bist_enable;
+  logic                    stage_bist_write;
+  logic                    stage_bist_read;
+  logic [7:0]              stage_bist_address;
+  logic [1:0]              stage_bist_data;
+  logic                    stage_read_strobe;
+  logic                    replay_bist_enable;
+  logic                    replay_bist_write;
+  logic                    replay_bist_read;
+  logic [7:0]              replay_bist_address;
+  logic [1:0]              replay_bist_data;
+  logic                    replay_read_strobe;
+  logic                    table_bist_enable;
+  logic                    table_bist_write;
+  logic                    table_bist_read;
+  logic [7:0]              table_bist_address;
+  logic [1:0]              table_bist_data;
+  logic                    table_read_strobe;
+
   // The lclk reset as seen on cclk, which reads as "in reset" until the
-  // synchronizer has sampled twice
+  // synchronizer has sampled twice, and during a memory test
   logic lclk_reset_n_cclk;
 
   sync_2ff u_lclk_reset_to_cclk (
     .clk   (cclk_root),
     .rst_n (cclk_reset_n),
-    .d     (lclk_reset_n),
+    .d     (lclk_func_reset_n),
     .q     (lclk_reset_n_cclk)
   );
 
@@ -234,42 +267,42 @@ module nooksack_dll
 
   sync_2ff #(.WIDTH(3)) u_control_sync (
     .clk   (lclk_root),
-    .rst_n (lclk_reset_n),
+    .rst_n (lclk_func_reset_n),
     .d     ({cfg_retrain_request, cfg_table_valid, cfg_vc1_enable}),
     .q     ({cfg_retrain_request_lclk, cfg_table_valid_lclk, cfg_vc1_enable_lclk})
   );
 
   sync_2ff #(.WIDTH(8)) u_tc_map_sync (
     .clk   (lclk_root),
-    .rst_n (lclk_reset_n),
+    .rst_n (lclk_func_reset_n),
     .d     (cfg_vc1_tc_map),
     .q     (cfg_vc1_tc_map_lclk)
   );
 
   sync_2ff #(.WIDTH(16)) u_ack_latency_sync (
     .clk   (lclk_root),
-    .rst_n (lclk_reset_n),
+    .rst_n (lclk_func_reset_n),
     .d     (cfg_ack_latency),
     .q     (cfg_ack_latency_lclk)
   );
 
   sync_2ff #(.WIDTH(16)) u_replay_timeout_sync (
     .clk   (lclk_root),
-    .rst_n (lclk_reset_n),
+    .rst_n (lclk_func_reset_n),
     .d     (cfg_replay_timeout),
     .q     (cfg_replay_timeout_lclk)
   );
 
   sync_2ff #(.WIDTH(8 * QUEUES)) u_rx_header_sync (
     .clk   (lclk_root),
-    .rst_n (lclk_reset_n),
+    .rst_n (lclk_func_reset_n),
     .d     (cfg_rx_header),
     .q     (cfg_rx_header_lclk)
   );
 
   sync_2ff #(.WIDTH(12 * QUEUES)) u_rx_data_sync (
     .clk   (lclk_root),
-    .rst_n (lclk_reset_n),
+    .rst_n (lclk_func_reset_n),
     .d     (cfg_rx_data),
     .q     (cfg_rx_data_lclk)
   );
@@ -313,7 +346,7 @@ module nooksack_dll
 
   rx_align u_rx_align (
     .lclk             (lclk_root),
-    .rst_n            (lclk_reset_n),
+    .rst_n            (lclk_func_reset_n),
     .pipe_rx_data     (pipe_rx_data),
     .pipe_rx_datak    (pipe_rx_datak),
     .pipe_rx_valid    (pipe_rx_valid),
@@ -345,7 +378,7 @@ module nooksack_dll
 
   rx_dllp u_rx_dllp (
     .lclk        (lclk_root),
-    .rst_n       (lclk_reset_n),
+    .rst_n       (lclk_func_reset_n),
     .slot_valid  (slot_valid),
     .slot_framed (slot_framed),
     .slot_data   (slot_data),
@@ -380,7 +413,7 @@ module nooksack_dll
 
   rx_tlp_check u_rx_tlp_check (
     .lclk               (lclk_root),
-    .rst_n              (lclk_reset_n),
+    .rst_n              (lclk_func_reset_n),
     .link_active        (link_active),
     .cfg_ack_latency    (cfg_ack_latency_lclk),
     .beat_data          (beat_data),
@@ -439,7 +472,7 @@ module nooksack_dll
 
   rx_credit u_rx_credit (
     .lclk             (lclk_root),
-    .rst_n            (lclk_reset_n),
+    .rst_n            (lclk_func_reset_n),
     .link_active      (link_active),
     .vc_up            (vc_up),
     .fifo_write_ready (fifo_write_ready),
@@ -461,7 +494,7 @@ module nooksack_dll
 
   dl_control u_dl_control (
     .lclk               (lclk_root),
-    .rst_n              (lclk_reset_n),
+    .rst_n              (lclk_func_reset_n),
     .phy_link_up        (phy_link_up),
     .cfg_vc1_enable     (cfg_vc1_enable_lclk),
     .cfg_retrain_request (cfg_retrain_request_lclk),
@@ -497,7 +530,7 @@ module nooksack_dll
     .DEPTH (RX_FIFO_DEPTH)
   ) u_rx_fifo (
     .write_clk     (lclk_root),
-    .write_rst_n   (lclk_reset_n),
+    .write_rst_n   (lclk_func_reset_n),
     .read_clk      (cclk_root),
     .read_rst_n    (cclk_reset_n),
     .scan_en       (scan_en),
@@ -586,7 +619,7 @@ module nooksack_dll
     .tl_tx_ready         (tl_tx_ready),
     .tl_tx_room          (tl_tx_room),
     .vc_up               (tl_vc_up),
-    .lclk_rst_n          (lclk_reset_n),
+    .lclk_rst_n          (lclk_func_reset_n),
     .drain_request       (drain_request),
     .drain_done          (drain_done),
     .stage_write_enable  (stage_write_enable),
@@ -614,7 +647,13 @@ module nooksack_dll
     .read_clk      (lclk_root),
     .read_enable   (stage_read_enable),
     .read_address  (stage_read_address),
-    .read_data     (stage_read_data[31:0])
+    .read_data     (stage_read_data[31:0]),
+    .bist_clk      (lclk_root),
+    .bist_enable   (stage_bist_enable),
+    .bist_write    (stage_bist_write),
+    .bist_read     (stage_bist_read),
+    .bist_address  (stage_bist_address),
+    .bist_data     (stage_bist_data)
   );
 
   sram_2p_256x32 u_stage1 (
@@ -625,7 +664,13 @@ module nooksack_dll
     .read_clk      (lclk_root),
     .read_enable   (stage_read_enable),
     .read_address  (stage_read_address),
-    .read_data     (stage_read_data[63:32])
+    .read_data     (stage_read_data[63:32]),
+    .bist_clk      (lclk_root),
+    .bist_enable   (stage_bist_enable),
+    .bist_write    (stage_bist_write),
+    .bist_read     (stage_bist_read),
+    .bist_address  (stage_bist_address),
+    .bist_data     (stage_bist_data)
   );
 
   sram_2p_256x32 u_stage2 (
@@ -636,7 +681,13 @@ module nooksack_dll
     .read_clk      (lclk_root),
     .read_enable   (stage_read_enable),
     .read_address  (stage_read_address),
-    .read_data     (stage_read_data[95:64])
+    .read_data     (stage_read_data[95:64]),
+    .bist_clk      (lclk_root),
+    .bist_enable   (stage_bist_enable),
+    .bist_write    (stage_bist_write),
+    .bist_read     (stage_bist_read),
+    .bist_address  (stage_bist_address),
+    .bist_data     (stage_bist_data)
   );
 
   sram_2p_256x32 u_stage3 (
@@ -647,7 +698,13 @@ module nooksack_dll
     .read_clk      (lclk_root),
     .read_enable   (stage_read_enable),
     .read_address  (stage_read_address),
-    .read_data     (stage_read_data[127:96])
+    .read_data     (stage_read_data[127:96]),
+    .bist_clk      (lclk_root),
+    .bist_enable   (stage_bist_enable),
+    .bist_write    (stage_bist_write),
+    .bist_read     (stage_bist_read),
+    .bist_address  (stage_bist_address),
+    .bist_data     (stage_bist_data)
   );
 
   // Descriptor FIFOs, one per queue, index 3 * vc + type. Non-posted and
@@ -683,7 +740,7 @@ module nooksack_dll
       .released_beats        (desc_released_beats[q]),
       .read_pointer_zero     (desc_read_zero[q]),
       .read_clk              (lclk_root),
-      .read_rst_n            (lclk_reset_n),
+      .read_rst_n            (lclk_func_reset_n),
       .read_clear            (read_clear),
       .head_advance          (head_advance[q]),
       .head_restore          (head_restore[q]),
@@ -720,10 +777,12 @@ module nooksack_dll
   logic [15:0]             phase_read_data;
   logic                    replay_busy;
   logic                    replay_cancel;
+  logic [8:0]              next_entry;
 
   tx_arbiter u_tx_arbiter (
     .clk                   (lclk_root),
-    .rst_n                 (lclk_reset_n),
+    .rst_n                 (lclk_func_reset_n),
+    .read_rst_n            (lclk_reset_n),
     .scan_en               (scan_en),
     .link_active           (link_active),
     .vc_up                 (vc_up),
@@ -758,21 +817,28 @@ module nooksack_dll
     .table_request_address (table_request_address),
     .table_wdata           (table_wdata),
     .table_rdata           (table_rdata),
-    .table_answer          (table_answer)
+    .table_answer          (table_answer),
+    .table_read_strobe     (table_read_strobe),
+    .next_entry            (next_entry)
   );
 
   sram_1p_256x16 u_phase_table (
-    .clk        (lclk_root),
-    .enable     (phase_enable),
-    .write      (phase_write),
-    .address    (phase_address),
-    .write_data (phase_write_data),
-    .read_data  (phase_read_data)
+    .clk          (lclk_root),
+    .enable       (phase_enable),
+    .write        (phase_write),
+    .address      (phase_address),
+    .write_data   (phase_write_data),
+    .read_data    (phase_read_data),
+    .bist_enable  (table_bist_enable),
+    .bist_write   (table_bist_write),
+    .bist_read    (table_bist_read),
+    .bist_address (table_bist_address),
+    .bist_data    (table_bist_data)
   );
 
   tx_credit u_tx_credit (
     .clk            (lclk_root),
-    .rst_n          (lclk_reset_n),
+    .rst_n          (lclk_func_reset_n),
     .link_active    (link_active),
     .vc_up          (vc_up),
     .dllp_valid     (dllp_valid),
@@ -797,7 +863,7 @@ module nooksack_dll
 
   tx_fetch u_tx_fetch (
     .clk                (lclk_root),
-    .rst_n              (lclk_reset_n),
+    .rst_n              (lclk_func_reset_n),
     .scan_en            (scan_en),
     .link_active        (link_active),
     .grant              (grant),
@@ -822,7 +888,8 @@ module nooksack_dll
     .drain_request      (drain_request),
     .drain_done         (drain_done),
     .read_clear         (read_clear),
-    .desc_write_zero    (desc_write_zero)
+    .desc_write_zero    (desc_write_zero),
+    .stage_read_strobe  (stage_read_strobe)
   );
 
   // ---------------------------------------------------------------
@@ -851,7 +918,7 @@ module nooksack_dll
 
   tx_lcrc u_tx_lcrc (
     .clk               (lclk_root),
-    .rst_n             (lclk_reset_n),
+    .rst_n             (lclk_func_reset_n),
     .scan_en           (scan_en),
     .link_active       (link_active),
     .fetch_valid       (fetch_valid),
@@ -879,7 +946,7 @@ module nooksack_dll
 
   tx_framer u_tx_framer (
     .clk            (lclk_root),
-    .rst_n          (lclk_reset_n),
+    .rst_n          (lclk_func_reset_n),
     .scan_en        (scan_en),
     .link_active    (link_active),
     .lcrc_valid     (lcrc_valid),
@@ -915,7 +982,8 @@ module nooksack_dll
 
   replay_buffer u_replay_buffer (
     .clk                 (lclk_root),
-    .rst_n               (lclk_reset_n),
+    .rst_n               (lclk_func_reset_n),
+    .read_rst_n          (lclk_reset_n),
     .scan_en             (scan_en),
     .link_active         (link_active),
     .cfg_replay_timeout  (cfg_replay_timeout_lclk),
@@ -953,7 +1021,8 @@ module nooksack_dll
     .replay_rollover     (replay_rollover),
     .event_replay_toggle    (event_replay_toggle),
     .event_rollover_toggle  (event_rollover_toggle),
-    .event_ack_error_toggle (ack_error_toggle)
+    .event_ack_error_toggle (ack_error_toggle),
+    .replay_read_strobe     (replay_read_strobe)
   );
 
   // Receive error events
@@ -962,8 +1031,8 @@ module nooksack_dll
   logic                    rx_error_seen;
   logic                    ack_error_seen;
 
-  always_ff @(posedge lclk_root or negedge lclk_reset_n) begin
-    if (!lclk_reset_n) begin
+  always_ff @(posedge lclk_root or negedge lclk_func_reset_n) begin
+    if (!lclk_func_reset_n) begin
       rx_error_seen      <= 1'b0;
       ack_error_seen     <= 1'b0;
       event_error_toggle <= 1'b0;
@@ -982,21 +1051,31 @@ module nooksack_dll
   assign unused_sequence_high = ^next_transmit_seq[11:5];
 
   sram_1p_256x64 u_replay0 (
-    .clk        (lclk_root),
-    .enable     (replay_enable),
-    .write      (replay_write),
-    .address    (replay_address),
-    .write_data (replay_write_data[63:0]),
-    .read_data  (replay_read_data[63:0])
+    .clk          (lclk_root),
+    .enable       (replay_enable),
+    .write        (replay_write),
+    .address      (replay_address),
+    .write_data   (replay_write_data[63:0]),
+    .read_data    (replay_read_data[63:0]),
+    .bist_enable  (replay_bist_enable),
+    .bist_write   (replay_bist_write),
+    .bist_read    (replay_bist_read),
+    .bist_address (replay_bist_address),
+    .bist_data    (replay_bist_data)
   );
 
   sram_1p_256x64 u_replay1 (
-    .clk        (lclk_root),
-    .enable     (replay_enable),
-    .write      (replay_write),
-    .address    (replay_address),
-    .write_data (replay_write_data[127:64]),
-    .read_data  (replay_read_data[127:64])
+    .clk          (lclk_root),
+    .enable       (replay_enable),
+    .write        (replay_write),
+    .address      (replay_address),
+    .write_data   (replay_write_data[127:64]),
+    .read_data    (replay_read_data[127:64]),
+    .bist_enable  (replay_bist_enable),
+    .bist_write   (replay_bist_write),
+    .bist_read    (replay_bist_read),
+    .bist_address (replay_bist_address),
+    .bist_data    (replay_bist_data)
   );
 
   // DLLPs and the PIPE transmit register
@@ -1007,7 +1086,7 @@ module nooksack_dll
 
   tx_dllp u_tx_dllp (
     .clk              (lclk_root),
-    .rst_n            (lclk_reset_n),
+    .rst_n            (lclk_func_reset_n),
     .ack_seq          (ack_seq),
     .ack_request      (ack_request),
     .ack_urgent       (ack_urgent),
@@ -1029,7 +1108,7 @@ module nooksack_dll
 
   tx_mux u_tx_mux (
     .clk              (lclk_root),
-    .rst_n            (lclk_reset_n),
+    .rst_n            (lclk_func_reset_n),
     .scan_en          (scan_en),
     .link_active      (link_active),
     .frame_valid      (frame_valid),
@@ -1051,6 +1130,42 @@ module nooksack_dll
     .tlp_sent_replay  (tlp_sent_replay),
     .pipe_tx_data     (pipe_tx_data),
     .pipe_tx_datak    (pipe_tx_datak)
+  );
+
+  // ---------------------------------------------------------------
+  // Memory test
+  // ---------------------------------------------------------------
+  mbist_control u_mbist (
+    .clk                 (lclk_root),
+    .rst_n               (lclk_reset_n),
+    .scan_en             (scan_en),
+    .mbist_run           (mbist_run),
+    .cclk_rst_n          (cclk_rst_n),
+    .pipe_phy_link_up    (pipe_phy_link_up),
+    .mbist_done          (mbist_done),
+    .mbist_fail          (mbist_fail),
+    .func_hold           (func_hold),
+    .stage_bist_enable   (stage_bist_enable),
+    .stage_bist_write    (stage_bist_write),
+    .stage_bist_read     (stage_bist_read),
+    .stage_bist_address  (stage_bist_address),
+    .stage_bist_data     (stage_bist_data),
+    .stage_read_strobe   (stage_read_strobe),
+    .stage_read_q        (fetch_data),
+    .replay_bist_enable  (replay_bist_enable),
+    .replay_bist_write   (replay_bist_write),
+    .replay_bist_read    (replay_bist_read),
+    .replay_bist_address (replay_bist_address),
+    .replay_bist_data    (replay_bist_data),
+    .replay_read_strobe  (replay_read_strobe),
+    .replay_read_q       (replay_tlp_data),
+    .table_bist_enable   (table_bist_enable),
+    .table_bist_write    (table_bist_write),
+    .table_bist_read     (table_bist_read),
+    .table_bist_address  (table_bist_address),
+    .table_bist_data     (table_bist_data),
+    .table_read_strobe   (table_read_strobe),
+    .table_read_q        (next_entry)
   );
 
   // ---------------------------------------------------------------

@@ -6,6 +6,7 @@ module replay_buffer
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         read_rst_n,
   input  logic         scan_en,
 
   // Link control and configuration
@@ -59,7 +60,10 @@ module replay_buffer
   output logic         replay_rollover,
   output logic         event_replay_toggle,
   output logic         event_rollover_toggle,
-  output logic         event_ack_error_toggle
+  output logic         event_ack_error_toggle,
+
+  // Memory test read strobe
+  input  logic         replay_read_strobe
 );
 
   // Largest framed TLP plus the two beats of the previous TLP that may
@@ -705,16 +709,22 @@ module replay_buffer
     end
   end
 
-  // Read data goes straight into this register
+  // Read data goes straight into this register. The memory test compares
+  // there, so the register stays out of the functional reset that holds the
+  // rest during a test, and the test strobe opens the gate.
+  logic read_enable;
+
+  assign read_enable = tag2_valid | replay_read_strobe;
+
   clock_gate u_read_gate (
     .clk     (clk),
-    .enable  (tag2_valid),
+    .enable  (read_enable),
     .scan_en (scan_en),
     .gclk    (read_clock)
   );
 
-  always_ff @(posedge read_clock or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge read_clock or negedge read_rst_n) begin
+    if (!read_rst_n) begin
       replay_tlp_data <= 128'h0;
     end else begin
       replay_tlp_data <= replay_read_data;

@@ -7,10 +7,18 @@ module sram_1p_256x64 (
   input  logic        write,
   input  logic [7:0]  address,
   input  logic [63:0] write_data,
-  output logic [63:0] read_data
+  output logic [63:0] read_data,
+
+  // Memory test
+  input  logic        bist_enable,
+  input  logic        bist_write,
+  input  logic        bist_read,
+  input  logic [7:0]  bist_address,
+  input  logic [1:0]  bist_data
 );
 
-  // Every write is a full word, so the bit mask is tied to ones
+  // Every write is a full word, so both bit masks are tied to ones.
+  // The BIST clock shares the A_CLK net.
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
@@ -21,14 +29,14 @@ module sram_1p_256x64 (
     .A_DLY       (1'b1),
     .A_DOUT      (read_data),
     .A_BM        ({64{1'b1}}),
-    .A_BIST_CLK  (1'b0),
-    .A_BIST_EN   (1'b0),
-    .A_BIST_MEN  (1'b0),
-    .A_BIST_WEN  (1'b0),
-    .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (8'd0),
-    .A_BIST_DIN  (64'd0),
-    .A_BIST_BM   (64'd0)
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_enable),
+    .A_BIST_MEN  (bist_write | bist_read),
+    .A_BIST_WEN  (bist_write),
+    .A_BIST_REN  (bist_read),
+    .A_BIST_ADDR (bist_address),
+    .A_BIST_DIN  ({32{bist_data}}),
+    .A_BIST_BM   ({64{1'b1}})
   );
 
 endmodule

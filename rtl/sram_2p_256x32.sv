@@ -9,10 +9,19 @@ module sram_2p_256x32 (
   input  logic        read_clk,
   input  logic        read_enable,
   input  logic [7:0]  read_address,
-  output logic [31:0] read_data
+  output logic [31:0] read_data,
+
+  // Memory test, writes on port A and reads on port B
+  input  logic        bist_clk,
+  input  logic        bist_enable,
+  input  logic        bist_write,
+  input  logic        bist_read,
+  input  logic [7:0]  bist_address,
+  input  logic [1:0]  bist_data
 );
 
-  // Every write is a full word, so the bit mask is tied to ones
+  // Every write is a full word, so both bit masks are tied to ones.
+  // Port B is on lclk in function, so its BIST clock shares the B_CLK net.
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (write_clk),
     .A_MEN       (write_enable),
@@ -23,14 +32,14 @@ module sram_2p_256x32 (
     .A_DLY       (1'b1),
     .A_DOUT      (),
     .A_BM        ({32{1'b1}}),
-    .A_BIST_CLK  (1'b0),
-    .A_BIST_EN   (1'b0),
-    .A_BIST_MEN  (1'b0),
-    .A_BIST_WEN  (1'b0),
+    .A_BIST_CLK  (bist_clk),
+    .A_BIST_EN   (bist_enable),
+    .A_BIST_MEN  (bist_write),
+    .A_BIST_WEN  (bist_write),
     .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (8'd0),
-    .A_BIST_DIN  (32'd0),
-    .A_BIST_BM   (32'd0),
+    .A_BIST_ADDR (bist_address),
+    .A_BIST_DIN  ({16{bist_data}}),
+    .A_BIST_BM   ({32{1'b1}}),
     .B_CLK       (read_clk),
     .B_MEN       (read_enable),
     .B_WEN       (1'b0),
@@ -40,14 +49,14 @@ module sram_2p_256x32 (
     .B_DLY       (1'b1),
     .B_DOUT      (read_data),
     .B_BM        ({32{1'b1}}),
-    .B_BIST_CLK  (1'b0),
-    .B_BIST_EN   (1'b0),
-    .B_BIST_MEN  (1'b0),
+    .B_BIST_CLK  (read_clk),
+    .B_BIST_EN   (bist_enable),
+    .B_BIST_MEN  (bist_read),
     .B_BIST_WEN  (1'b0),
-    .B_BIST_REN  (1'b0),
-    .B_BIST_ADDR (8'd0),
+    .B_BIST_REN  (bist_read),
+    .B_BIST_ADDR (bist_address),
     .B_BIST_DIN  (32'd0),
-    .B_BIST_BM   (32'd0)
+    .B_BIST_BM   ({32{1'b1}})
   );
 
 endmodule

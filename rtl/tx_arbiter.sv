@@ -6,6 +6,7 @@ module tx_arbiter
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         read_rst_n,
   input  logic         scan_en,
   input  logic         link_active,
   input  logic [1:0]   vc_up,
@@ -52,7 +53,11 @@ module tx_arbiter
   input  logic [7:0]   table_request_address,
   input  logic [8:0]   table_wdata,
   output logic [8:0]   table_rdata,
-  output logic         table_answer
+  output logic         table_answer,
+
+  // Memory test read strobe and compare point
+  input  logic         table_read_strobe,
+  output logic [8:0]   next_entry
 );
 
   // Descriptor fields
@@ -388,9 +393,16 @@ module tx_arbiter
                            | ((returning == READ_AHEAD) & advanced_last));
   assign capture_answer = (returning == READ_AHB);
 
+  // The memory test compares at next_vc and next_weight, so they stay out
+  // of the functional reset that holds the rest during a test, and the test
+  // strobe opens their gate
+  logic next_enable;
+
+  assign next_enable = capture_next | table_read_strobe;
+
   clock_gate u_next_gate (
     .clk     (clk),
-    .enable  (capture_next),
+    .enable  (next_enable),
     .scan_en (scan_en),
     .gclk    (next_clock)
   );
@@ -402,8 +414,8 @@ module tx_arbiter
     .gclk    (answer_clock)
   );
 
-  always_ff @(posedge next_clock or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge next_clock or negedge read_rst_n) begin
+    if (!read_rst_n) begin
       next_vc     <= 1'b0;
       next_weight <= 8'd0;
     end else begin
@@ -411,6 +423,8 @@ module tx_arbiter
       next_weight <= table_read_data[7:0];
     end
   end
+
+  assign next_entry = {next_vc, next_weight};
 
   always_ff @(posedge answer_clock or negedge rst_n) begin
     if (!rst_n) begin

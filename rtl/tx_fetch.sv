@@ -40,7 +40,10 @@ module tx_fetch
   input  logic         drain_request,
   output logic         drain_done,
   output logic         read_clear,
-  input  logic [5:0]   desc_write_zero
+  input  logic [5:0]   desc_write_zero,
+
+  // Memory test read strobe
+  input  logic         stage_read_strobe
 );
 
   localparam int CLEAR_MARGIN = 3;
@@ -466,12 +469,16 @@ module tx_fetch
     end
   end
 
-  // Read data goes straight from the SRAM into the gated output register
+  // Read data goes straight from the SRAM into the gated output register.
+  // The memory test opens the gate with its own strobe to compare there.
   logic data_clock;
+  logic data_enable;
+
+  assign data_enable = s_move | stage_read_strobe;
 
   clock_gate u_data_gate (
     .clk     (clk),
-    .enable  (s_move),
+    .enable  (data_enable),
     .scan_en (scan_en),
     .gclk    (data_clock)
   );

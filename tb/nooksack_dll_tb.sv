@@ -48,6 +48,9 @@ module nooksack_dll_tb;
   logic scan_en = 0;
   logic [7:0] scan_in = '0;
   wire  [7:0] scan_out;
+  logic mbist_run = 1'b0;
+  wire        mbist_done;
+  wire  [6:0] mbist_fail;
 
   bit   clocks_aligned = 0;
 
@@ -155,6 +158,9 @@ module nooksack_dll_tb;
     .scan_en          (scan_en),
     .scan_in          (scan_in),
     .scan_out         (scan_out),
+    .mbist_run        (mbist_run),
+    .mbist_done       (mbist_done),
+    .mbist_fail       (mbist_fail),
     .pipe_rx_data     (pipe_rx_data),
     .pipe_rx_datak    (pipe_rx_datak),
     .pipe_rx_valid    (pipe_rx_valid),
