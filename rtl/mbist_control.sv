@@ -232,8 +232,11 @@ module mbist_control (
   // ---------------------------------------------------------------
   // Row registers
   // ---------------------------------------------------------------
-  // One copy per macro row, placed beside it. BIST_EN follows the state
-  // alone, so it changes only in a cycle without an operation.
+  // One copy per macro row, placed beside it, which keep holds apart in
+  // synthesis. BIST_EN follows the state alone, so it changes only in a
+  // cycle without an operation. Read data is on the macro outputs one cycle
+  // after the row register, so the strobe opens the read-data register gate
+  // in that cycle.
   //
   // Only the counters and the expected data sit behind the gate. The rows,
   // strobes and compare valid bits run on the free clock, so they are also
@@ -246,52 +249,59 @@ module mbist_control (
   assign row_write  = issue & op_write;
   assign row_read   = issue & op_read;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_bist_enable   <= 1'b0;
-      stage_bist_write    <= 1'b0;
-      stage_bist_read     <= 1'b0;
-      stage_bist_address  <= 8'd0;
-      stage_bist_data     <= 2'd0;
+      stage_bist_enable  <= 1'b0;
+      stage_bist_write   <= 1'b0;
+      stage_bist_read    <= 1'b0;
+      stage_bist_address <= 8'd0;
+      stage_bist_data    <= 2'd0;
+      stage_read_strobe  <= 1'b0;
+    end else begin
+      stage_bist_enable  <= row_enable;
+      stage_bist_write   <= row_write;
+      stage_bist_read    <= row_read;
+      stage_bist_address <= address;
+      stage_bist_data    <= op_data;
+      stage_read_strobe  <= stage_bist_read;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       replay_bist_enable  <= 1'b0;
       replay_bist_write   <= 1'b0;
       replay_bist_read    <= 1'b0;
       replay_bist_address <= 8'd0;
       replay_bist_data    <= 2'd0;
-      table_bist_enable   <= 1'b0;
-      table_bist_write    <= 1'b0;
-      table_bist_read     <= 1'b0;
-      table_bist_address  <= 8'd0;
-      table_bist_data     <= 2'd0;
+      replay_read_strobe  <= 1'b0;
     end else begin
-      stage_bist_enable   <= row_enable;
-      stage_bist_write    <= row_write;
-      stage_bist_read     <= row_read;
-      stage_bist_address  <= address;
-      stage_bist_data     <= op_data;
       replay_bist_enable  <= row_enable;
       replay_bist_write   <= row_write;
       replay_bist_read    <= row_read;
       replay_bist_address <= address;
       replay_bist_data    <= op_data;
-      table_bist_enable   <= row_enable;
-      table_bist_write    <= row_write;
-      table_bist_read     <= row_read;
-      table_bist_address  <= address;
-      table_bist_data     <= op_data;
+      replay_read_strobe  <= replay_bist_read;
     end
   end
 
-  // Read data is on the macro outputs one cycle after the row register,
-  // so the strobe opens the read-data register gate in that cycle
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_read_strobe  <= 1'b0;
-      replay_read_strobe <= 1'b0;
+      table_bist_enable  <= 1'b0;
+      table_bist_write   <= 1'b0;
+      table_bist_read    <= 1'b0;
+      table_bist_address <= 8'd0;
+      table_bist_data    <= 2'd0;
       table_read_strobe  <= 1'b0;
     end else begin
-      stage_read_strobe  <= stage_bist_read;
-      replay_read_strobe <= replay_bist_read;
+      table_bist_enable  <= row_enable;
+      table_bist_write   <= row_write;
+      table_bist_read    <= row_read;
+      table_bist_address <= address;
+      table_bist_data    <= op_data;
       table_read_strobe  <= table_bist_read;
     end
   end
@@ -300,7 +310,8 @@ module mbist_control (
   // Compare
   // ---------------------------------------------------------------
   // Expected value follows the read through row register, strobe and
-  // read-data register
+  // read-data register. The valid bits are a copy of the row and strobe
+  // registers, kept beside the compare.
   logic       read_issued;
   logic       read_strobed;
   logic       check_valid;
@@ -308,6 +319,7 @@ module mbist_control (
   logic [1:0] strobed_data;
   logic [1:0] check_data;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_issued  <= 1'b0;
