@@ -110,6 +110,7 @@ include tests/scan_shift/scan.mk
 include tests/selftest.mk
 include tests/formal/formal.mk
 include tests/gatesim/gatesim.mk
+include tests/mbist/mbist.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -6,7 +6,7 @@ CI_CONFIG   := signoff/nooksack_dll.toml
 CI_PLACED   := build/nooksack_dll/place.odb
 CI_CHECKS   := lock,design,bench,mutants,coverage
 CI_CORES    ?= 4
-CI_STEPS    := ci-function ci-place ci-early ci-floorplan ci-reset
+CI_STEPS    := ci-function ci-mbist ci-place ci-early ci-floorplan ci-reset
 CI_MAKE     := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # A step passes only when its command exits 0, its log holds no failing
@@ -43,6 +43,14 @@ ci-function:
 	signoff run $(CI_CONFIG) -j $(CI_CORES) --only $(CI_CHECKS) --out $(CI_OUT)/function \
 	    > $(CI_OUT)/function.log 2>&1; status=$$?; cat $(CI_OUT)/function.log; exit $$status
 	$(call ci_verdict,$(CI_OUT)/function.log,$(CI_OUT)/function/report.json)
+
+# ---------------------------------------------------------------
+# Memory test against planted faults
+# ---------------------------------------------------------------
+ci-mbist:
+	@mkdir -p $(CI_OUT)
+	$(CI_MAKE) mbist-faults > $(CI_OUT)/mbist.log 2>&1; status=$$?; cat $(CI_OUT)/mbist.log; exit $$status
+	@grep -q "^mbist-faults: [1-9][0-9]* passed, 0 failed$$" $(CI_OUT)/mbist.log
 
 # ---------------------------------------------------------------
 # Flow through global placement

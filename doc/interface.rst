@@ -539,3 +539,139 @@ An sclk reset clears the two sample stages and nothing else.
 
 Both resets together clear everything. The first access after each reset
 ends, on any port, is handled normally.
+
+8. Memory test
+==============
+
+The block tests its seven SRAMs with a built-in March C- test, run by the chip
+or a tester while the block is out of service. The test uses the kit's own
+BIST ports of each macro, so the functional paths to the macros are unchanged.
+
+8.1 Ports
+---------
+
+The ports stand on the south edge beside the test ports.
+
+===================  =====  ===================================================
+Port                 Dir    Function
+===================  =====  ===================================================
+``mbist_run``        in     held high to run one test, asynchronous; low
+                            returns the block to functional use and clears
+                            the result
+``mbist_done``       out    high from the end of the test, or from a refusal,
+                            until ``mbist_run`` falls
+``mbist_fail[6:0]``  out    one sticky bit per macro, valid while
+                            ``mbist_done`` is high
+===================  =====  ===================================================
+
+The bits of ``mbist_fail`` are assigned as follows.
+
+=====  ===================  ===================================
+Bit    Macro                Macro type
+=====  ===================  ===================================
+0 - 3  ``u_stage0`` to 3    RM_IHPSG13_2P_256x32_c2_bm_bist
+4      ``u_replay0``        RM_IHPSG13_1P_256x64_c2_bm_bist
+5      ``u_replay1``        RM_IHPSG13_1P_256x64_c2_bm_bist
+6      ``u_phase_table``    RM_IHPSG13_1P_256x16_c2_bm_bist
+=====  ===================  ===================================
+
+Both outputs come from lclk registers. A bit of ``mbist_fail`` can rise
+during a test, before ``mbist_done``, and both outputs are stable from the rise
+of ``mbist_done`` until ``mbist_run`` falls, so they can be read at any time in
+between.
+
+8.2 Starting a test
+-------------------
+
+``mbist_run`` reaches lclk through a two-stage synchronizer. The test runs on
+lclk, or on ``tclk`` when ``test_mode`` is high, and lclk must run and
+``lclk_rst_n`` must be high throughout. When the synchronized ``mbist_run``
+is first seen high, the block samples two start conditions, each through its
+own synchronizer:
+
+- ``cclk_rst_n`` is low, so the transaction side and the AHB-Lite registers
+  are in reset, and
+- ``pipe_phy_link_up`` is low, so the link is down.
+
+If both hold, the test starts. Otherwise the request is refused. A refusal
+raises ``mbist_done`` with every bit of ``mbist_fail`` high, within four lclk
+cycles of the rise of ``mbist_run``, and touches neither the functional logic
+nor the memories. The refusal stands until ``mbist_run`` falls. A tester tells
+a refusal from a test in which every macro failed by the time of
+``mbist_done``.
+
+The conditions are sampled only at the start. A test that has started runs to
+its end even if ``cclk_rst_n`` rises or the link comes up in the meantime.
+
+8.3 Sequence and time
+---------------------
+
+During a test the lclk side of the data link layer is held in reset, exactly
+as by ``lclk_rst_n``, so ``tl_dl_up`` and ``tl_vc_up`` are low, the room flags
+and ``tl_tx_ready`` stay low, ``pipe_tx_data`` carries no TLP or DLLP, and
+phase-table accesses end in ERROR. The memory test itself runs from a
+controller that only ``lclk_rst_n`` resets.
+
+Every macro is tested in parallel with the March C- algorithm, which makes ten
+operations on each word: ⇕(w0); ⇑(r0, w1); ⇑(r1, w0); ⇓(r0, w1); ⇓(r1, w0);
+⇕(r0). It runs twice, first with a solid background, in which 0 and 1 are the
+all-zero and all-one words, and then with a checkerboard background, in which
+bit b of the word at address a is the March value XOR b[0] XOR a[0]. The two
+elements marked ⇕ run upward. Writes go through port A of the staging macros
+and reads through port B, and both go through the single port of the others.
+Bits 15:9 of the phase table are written but not compared, because they hold
+nothing in function.
+
+``mbist_done`` is high after the 5,129th rising lclk edge, counting as the
+first the edge at which ``mbist_run`` is first high with its setup time met,
+or after the 5,130th when the synchronizer resolves late. The cycles are two
+for the synchronizer, two to hold the lclk side and select the BIST ports,
+5,120 operations, four for the last comparisons and one to return the ports.
+The test time follows from the clock.
+
+==========================================  ============  ==============
+Clock of the test                           Cycles        Test time
+==========================================  ============  ==============
+lclk, 125 MHz (``test_mode`` low)           5,129         41.0 us
+``tclk``, 25 MHz (``test_mode`` high)       5,129         205.2 us
+==========================================  ============  ==============
+
+8.4 Result
+----------
+
+A bit of ``mbist_fail`` is set when any compared bit of any read of its macro
+differs from the value expected. The test finds the following faults in a
+macro's cells, address decoder and bit lines.
+
+==============================  ============================================
+Fault class                     Found by
+==============================  ============================================
+Stuck-at 0 or 1 of a cell       r0 and r1 of every cell, both backgrounds
+Transition up or down           w1 after r0 and w0 after r1, read next
+Address decoder                 rising and falling address order with
+                                alternating values (unique addressing)
+Coupling between cells of one   March C- order (inversion, idempotent and
+bit line                        state coupling between words)
+Coupling between neighbouring   checkerboard background, in which every
+bits of one word                neighbour holds the opposite value
+==============================  ============================================
+
+8.5 Ending a test
+-----------------
+
+A fall of ``mbist_run`` returns the block to functional use. After
+``mbist_done`` it clears ``mbist_done`` and ``mbist_fail`` and releases the
+lclk side of the link layer, which then behaves as after a release of
+``lclk_rst_n``. During a test it stops the test after the current operation,
+turns the memories back to their functional ports, releases the lclk side and
+clears the result; ``mbist_done`` does not rise. In both cases the lclk side
+is released only after every BIST enable of the macros has fallen.
+
+The memory contents are undefined after a test. The phase table's valid bit
+is a cclk register, which the cclk reset that every test needs has cleared,
+so software must program the table again before it sets the valid bit
+(section 5.3).
+
+An ``lclk_rst_n`` assertion during a test ends it at once and clears the
+result, and the memory contents are undefined. ``sclk_rst_n`` has no effect on
+the test.

@@ -92,9 +92,9 @@ enable are clock gated through ``clock_gate``.
 
 The seven SRAMs are kit macros behind wrappers, with all pins on the bottom
 edge on Metal2. At the slow corner read data arrives 5.3 to 5.5 ns after the
-clock, so it goes straight into a register. Unused ports and the BIST inputs
-are tied off, ``A_DLY`` and ``B_DLY`` are tied to 1, and the bit masks are tied
-to ones because every write is a full word.
+clock, so it goes straight into a register. The BIST inputs serve the memory
+test (section 11), unused ports are tied off, ``A_DLY`` and ``B_DLY`` are tied
+to 1, and the bit masks are tied to ones because every write is a full word.
 
 ============================  ===============================  ============  =========
 Instance                      Macro                            Clocks        Area um2
@@ -800,3 +800,92 @@ in the layout each gets a tie cell on its reset pin (2,600 in run full6, in
 neither count). Scan replacement (section 7) turns every flip-flop into
 ``sg13g2_sdfrbpq_1`` of 63.5 um2, which adds about 161,000 um2 to the layout
 and no cells to the count.
+
+11. Memory test
+===============
+
+11.1 Structure
+--------------
+
+A controller ``u_mbist`` (``mbist_control``) on lclk tests the seven SRAMs
+through the kit's BIST ports, which the macro selects in place of the
+functional pins while its ``*_BIST_EN`` is high. The port behaviour, the
+algorithm and the fault classes are given in the interface specification
+(section 8). One sequencer serves every macro. Its address, data and control
+are registered once for each macro row (staging, replay, phase table) and fan
+out from there to the BIST pins. Each row's data register is two bits wide,
+because both backgrounds give every even bit one value and every odd bit the
+other. Synthesis keeps the three row sets apart, so that each can be placed
+beside its row. The single-port wrappers enable the macro for a BIST write or
+read through one OR gate.
+
+=============================  ============  ==========================  ==========================
+Macro port                     Function      BIST clock pin              BIST use
+=============================  ============  ==========================  ==========================
+staging port A                 cclk write    lclk on ``A_BIST_CLK``      writes
+staging port B                 lclk read     ``B_CLK`` net               reads
+replay and phase-table port A  lclk          ``A_CLK`` net               writes and reads
+=============================  ============  ==========================  ==========================
+
+For every port whose functional clock is lclk, ``*_BIST_CLK`` is on the same
+net as ``*_CLK``. The Liberty views time ``*_DOUT`` from ``*_CLK`` only, so
+these arcs are then the true ones in a test, and the clock tree gains no sink
+of its own. Only staging port A, whose functional clock is cclk, takes lclk on
+``A_BIST_CLK``. Those four pins are lclk sinks of the tree with the same
+0.2 ns lead as the other SRAM clock pins, and the port's ``A_DOUT`` is unused.
+The BIST bit masks are tied to ones, since the kit's macro writes through the
+mask of the port that is selected.
+
+11.2 Reset and release order
+----------------------------
+
+The controller holds the lclk functional logic in reset during a test through
+a register, ``func_hold``, which joins the synchronized ``lclk_rst_n`` in one
+AND gate. ``scan_en`` masks it, so shifting the chains never resets logic
+through it. The cclk side sees the held lclk side through the same
+``sync_2ff`` that carries the lclk reset to cclk, and ``tx_ingress`` through
+its lclk reset input, so the cclk ports behave as in an lclk reset alone. The controller, its synchronizers and the three
+read-data registers that the test compares (``fetch_data`` in ``tx_fetch``,
+``replay_tlp_data`` in ``replay_buffer``, ``next_vc`` and ``next_weight`` in
+``tx_arbiter``) are reset by the synchronized ``lclk_rst_n`` alone. The
+controller's read strobe of a row opens the clock gate of its read-data
+register in the cycle that the macro's read data arrives, and the comparison
+is made one cycle later on the register's output, so the macro outputs gain no
+load and their paths are those of the function.
+
+At the end of a test, or at a fall of ``mbist_run``, the steps follow in this
+order, one lclk cycle apart at least:
+
+1. every BIST memory, write and read enable is low,
+2. every ``*_BIST_EN`` falls, with the port's functional enables low because
+   the functional logic is still in reset,
+3. ``func_hold`` falls (after a fall of ``mbist_run``) and the lclk side leaves
+   reset as after ``lclk_rst_n``.
+
+``*_BIST_EN`` rises in the reverse order at the start, after ``func_hold``
+has risen and while every enable is low. The macro's clock selection
+therefore never switches while a port is enabled.
+
+11.3 Timing
+-----------
+
+The test runs at speed, on lclk at 8 ns in ``func`` and on ``tclk`` at 40 ns
+in the test modes, so the BIST pins are timed by the sign-off in every mode.
+``mbist_run`` is asynchronous and enters a ``sync_2ff``. The outputs are lclk
+registers that change only at the start and the end of a test, and the chip
+samples them only after ``mbist_done`` is seen high. The constraints of each
+mode give the reasons (implementation flow, constraints).
+
+Only the sequencer's counters and the expected data sit behind the
+controller's clock gate, which opens while a test is requested or running. The
+state, the row registers, the read strobes, the compare pipeline and the
+result registers run on the free clock, so a reset clears them whatever the
+gate does. The result registers collect mismatches during the march and its
+drain only, so a fail bit can rise before ``mbist_done``. The chip reads the
+bits only with ``mbist_done``, as the interface specification states.
+
+11.4 Size
+---------
+
+``mbist_control`` has 673 cells, 92 flip-flops and 9,485 um2 in the
+hierarchical synthesis of section 10, about 1% of the standard-cell area.

@@ -56,6 +56,7 @@ module tx_arbiter_deferral #(
   tx_arbiter dut (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .read_rst_n            (rst_n),
     .scan_en               (1'b0),
     .link_active           (link_active),
     .vc_up                 (vc_up),
@@ -91,6 +92,8 @@ module tx_arbiter_deferral #(
     .table_wdata           (table_wdata),
     .table_rdata           (table_rdata),
     .table_answer          (table_answer),
+    .table_read_strobe     (1'b0),
+    .next_entry            (),
     .access                (access),
     .current_valid         (current_valid),
     .next_valid            (next_valid),

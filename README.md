@@ -123,7 +123,11 @@ The last two changes before the freeze, each with its reason:
 | 1247a2c | `tx_arbiter` | failing bench run `vcswitch`: a phase-table AHB access took the read-ahead's SRAM slot and cost one idle cycle at a VC switch |
 | 7a3f91c | `tx_lcrc` | timing report of run full3 after global route: -2.05 ns through the sequence number's CRC tree |
 
-No RTL change has been made since the freeze.
+Changes since the freeze, each with its reason:
+
+| Commit | Unit | Reason |
+|---|---|---|
+| 527b42d, b05e1a9 | `mbist_control` (new), SRAM wrappers, `nooksack_dll`, `tx_fetch`, `replay_buffer`, `tx_arbiter` | release 1.0's integration notes: the seven SRAMs had their BIST inputs tied off and could not be tested in production; release 1.1 adds the memory test |
 
 ## Hand-off views
 
