@@ -252,3 +252,116 @@ specification.
      - the largest and smallest TLP with a digest of each queue type in both
        directions, one of them replayed each way
      - bench ``errors`` (scoreboard, lengths against headers)
+
+5. Memory test of release 1.1
+=============================
+
+Section 11 of the specification was reviewed against the requirements, the
+RTL of release 1.0 and the kit's SRAM views for ordinary operation, limits,
+mode changes and budgets, before its RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Key
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - the r1 step reads ``u_replay0``, but ``replay_tlp_data`` is cleared
+       by the held lclk reset and its clock gate opens only on a functional
+       tag, so a good macro fails; the read registers of ``tx_fetch`` and
+       ``tx_arbiter`` behave alike
+     - serious
+     - the three compare registers are reset by ``lclk_rst_n`` alone and
+       their gates open on the controller's read strobe; phase-table bits
+       15:9, which have no read register, are not compared
+     - bench ``resets`` (good memories, every fail bit low) on the RTL and,
+       in the sign-off, on both netlists from random and all-ones starts;
+       ``make mbist-faults`` (case ``clean``)
+   * - M2
+     - ``mbist_run`` rises while the transaction layer holds received TLPs
+       and an AHB-Lite table read waits: a cclk reset under running
+       neighbours loses held credits, ends the access OKAY with zero data
+       and leaves the link partner in DL_Active
+     - serious
+     - a test starts only with ``cclk_rst_n`` asserted and the link down,
+       both seen through synchronizers, holds only the lclk side in reset,
+       and a refused request raises ``mbist_done`` with every fail bit high
+     - bench ``resets`` (refusals with cclk out of reset and with the link
+       up during traffic, test followed by reset and traffic)
+   * - M3
+     - the wrappers tie ``*_BIST_BM`` to 0, and the kit's model writes
+       through the BIST mask in a test, so nothing is written
+     - serious
+     - ``*_BIST_BM`` tied to ones
+     - as M1, since lost writes fail at the first r1 from any start state
+   * - M4
+     - an at-speed read launched by a gated ``B_BIST_CLK`` is timed by the
+       sign-off from ``B_CLK``, whose arcs the Liberty gives, so the real
+       launch is not timed
+     - serious
+     - ``*_BIST_CLK`` on the ``*_CLK`` net for every lclk port, lclk on the
+       staging ``A_BIST_CLK`` only, whose output is unused
+     - floorplan rule on the routed database (``tests/floorplan``) and
+       sign-off slack in every mode and corner
+   * - M5
+     - the functional reset released or ``*_BIST_EN`` switched while an
+       enable is high
+     - lesser
+     - enables low, then ``*_BIST_EN`` low, then the hold released
+     - bench ``resets`` (``mbist_run`` dropped mid-test and after
+       ``mbist_done``, each followed by traffic)
+   * - M6
+     - the bench already has the twelve runs that the sign-off allows
+     - lesser
+     - the memory test joins the ``resets`` run; planted faults are tested by
+       the project's own testbench
+     - bench ``resets``, ``make mbist-faults`` (17 cases, in CI)
+   * - M7
+     - the added logic could push the starting utilization out of 50 to 54%
+       in the fixed outline
+     - lesser
+     - the controller is kept small (two data bits a row)
+     - floorplan rules (outline, utilization)
+
+6. Findings on release 1.0
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Key
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - the sign-off of run full9 ran on a build in which make resumed from
+       the ECO stage after that stage's script had changed
+     - serious
+     - the release verdict comes from one uninterrupted ``make signoff`` in
+       a clean checkout at the release commit with an empty ``build/``,
+       followed by ``signoff run --release`` on that build
+     - RUN_RECORD
+   * - F2
+     - the delayed grant of R2 has no check that it never costs an idle link
+       cycle at a VC switch
+     - serious
+     - FIX_R2
+     - bench ``vcswitch`` (table accesses aimed at the end of the deferral)
+   * - F3
+     - the timing model has only the latest clock-to-output, so a chip that
+       times PIPE hold from the fast model is optimistic by about 0.05 ns
+     - serious
+     - FIX_F3
+     - ``[[rebuilt]]`` entries of the views
+   * - F4
+     - a clean ``make signoff`` takes about four hours on eight threads
+     - lesser
+     - the release run is started early and its length is stated in the
+       README
+     - RUN_RECORD
