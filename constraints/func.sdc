@@ -117,3 +117,22 @@ set_false_path -hold                       -to   [get_ports scan_out*]
 set_input_delay -clock lclk 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay -clock cclk 0.0 [get_ports {scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay -clock sclk 0.0 [get_ports {scan_in[7]}]
+
+# ---------------------------------------------------------------
+# Memory test
+# ---------------------------------------------------------------
+# mbist_run is asynchronous to every clock and reaches only the first stage
+# of its sync_2ff in u_mbist. The path is bounded by one lclk period, and
+# hold is not checked because the synchronizer retimes it. The input delay
+# on lclk keeps OpenSTA from counting that first stage as unconstrained,
+# and the bound replaces its setup check.
+set_input_delay -clock lclk 0.0 [get_ports mbist_run]
+set_max_delay -ignore_clock_latency 8.0 -from [get_ports mbist_run]
+set_false_path -hold                    -from [get_ports mbist_run]
+
+# mbist_done and mbist_fail are lclk registers that change only when a test
+# ends or mbist_run falls. The chip samples mbist_done through a synchronizer
+# and reads mbist_fail only after it, so both are bounded by one lclk period
+# and hold is not checked.
+set_max_delay -ignore_clock_latency 8.0 -to [get_ports {mbist_done mbist_fail*}]
+set_false_path -hold                    -to [get_ports {mbist_done mbist_fail*}]

@@ -13,7 +13,7 @@ source /opt/signoff/sdc.tcl
 
 set tclk_outside  [at_mean_arrival tclk]
 set test_inputs   [get_ports -filter "direction == input" \
-                      {pipe_* tl_* ahb_* sample_* scan_in* *_rst_n}]
+                      {pipe_* tl_* ahb_* sample_* scan_in* mbist_* *_rst_n}]
 set_input_delay  {*}$tclk_outside -max 16.0 $test_inputs
 set_input_delay  {*}$tclk_outside -min  0.3 $test_inputs
 set_output_delay {*}$tclk_outside -max 16.0 [all_outputs]

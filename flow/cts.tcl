@@ -143,7 +143,8 @@ set tree_cells {}
 proc new_buffer {cell net pins location name} {
     set options [list -buffer_cell $cell -load_pins $pins -location $location -buffer_name $name -net_name ${name}_net]
     if {[llength $pins] > 1} {
-        lappend options -net [$net getName]
+        set net_name [expr {$net eq "" ? [get_full_name [get_nets -of_objects [lindex $pins 0]]] : [$net getName]}]
+        lappend options -net $net_name
     }
     set made [insert_buffer {*}$options]
     set inst [[ord::get_db_block] findInst [get_full_name $made]]
@@ -412,12 +413,14 @@ proc nearest_placeable {point} {
 # ---------------------------------------------------------------
 # Each domain's clock runs from its mux through clock gates to the
 # registers. SRAM clock pins leave their nets here and rejoin the tree once
-# it is built, at the point that gives them their lead.
+# it is built, at the point that gives them their lead. A port's BIST clock
+# pin on the net of its functional clock pin stays with that pin on one
+# buffer, so that it gets no arrival of its own.
 proc is_gate {inst} {
     return [string match sg13g2_*gcp* [[$inst getMaster] getName]]
 }
 set tree_nets {}
-set sram_pins {}
+set macro_pins [dict create]
 foreach clock $domains {
     set gates($clock) {}
     set pending [list [net_of $mux($clock) X]]
@@ -431,7 +434,8 @@ foreach clock $domains {
             }
             set inst [$iterm getInst]
             if {[[$inst getMaster] isBlock]} {
-                lappend sram_pins [list $clock $inst [[$iterm getMTerm] getName] [$net getName]]
+                set pin [[$iterm getMTerm] getName]
+                dict lappend macro_pins [list $clock $inst [$net getName] [string index $pin 0]] $pin
                 $iterm disconnect
             } elseif {[is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
                 lappend gates($clock) $inst
@@ -439,8 +443,18 @@ foreach clock $domains {
             }
         }
     }
-    puts [format "domain %-5s %3d clock gates, %2d SRAM clock pins" $clock \
-        [llength $gates($clock)] [llength [lsearch -all -index 0 $sram_pins $clock]]]
+    set count 0
+    dict for {key pins} $macro_pins {
+        incr count [expr {[lindex $key 0] eq $clock ? [llength $pins] : 0}]
+    }
+    puts [format "domain %-5s %3d clock gates, %2d SRAM clock pins" $clock [llength $gates($clock)] $count]
+}
+# The functional clock pin comes first, and its arrival stands for the group
+set sram_pins {}
+dict for {key pins} $macro_pins {
+    lassign $key clock inst net_name
+    set pins [concat [lsearch -all -inline -not $pins *_BIST_*] [lsearch -all -inline $pins *_BIST_*]]
+    lappend sram_pins [list $clock $inst $pins $net_name]
 }
 
 # A clock gate moves to the middle of what it clocks. Placement puts it
@@ -734,7 +748,8 @@ proc pin_arrival {inst pin} {
 
 set sram_hung {}
 foreach entry $sram_pins {
-    lassign $entry clock inst pin net_name
+    lassign $entry clock inst pins net_name
+    set pin [lindex $pins 0]
     set wanted [expr {[arrival [sta_pin $mux($clock) X]] + $target - $cts(sram_lead)}]
     set iterm [$inst findITerm $pin]
     lassign [$iterm getAvgXY] found x y
@@ -776,16 +791,21 @@ foreach entry $sram_pins {
         error "cts: no tree net early enough for [$inst getName]/$pin"
     }
     set driver [lindex [lmap term [$chosen getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
-    connect_pin [get_nets -of_objects [sta_pin [$driver getInst] [[$driver getMTerm] getName]]] [sta_pin $inst $pin]
-    lappend sram_hung [list $clock $inst $pin $here [$chosen getName]]
+    foreach name $pins {
+        connect_pin [get_nets -of_objects [sta_pin [$driver getInst] [[$driver getMTerm] getName]]] [sta_pin $inst $name]
+    }
+    lappend sram_hung [list $clock $inst $pins $here [$chosen getName]]
 }
 
 # Buffers and delay cells go in once every pin is connected, because the
 # parasitic estimate must be brought up to date after connect_pin
 estimate_parasitics -placement
+proc group_pins {inst pins} {
+    return [concat {*}[lmap pin $pins {sta_pin $inst $pin}]]
+}
 foreach entry $sram_hung {
-    lassign $entry clock inst pin here net_name
-    new_buffer $cts(sram_buffer) [$block findNet $net_name] [sta_pin $inst $pin] $here sram_clock
+    lassign $entry clock inst pins here net_name
+    new_buffer $cts(sram_buffer) [$block findNet $net_name] [group_pins $inst $pins] $here sram_clock
 }
 step "SRAM clock pins"
 
@@ -829,10 +849,10 @@ for {set pass 1} {$pass <= $cts(pad_passes)} {incr pass} {
         }
     }
     foreach entry $sram_hung {
-        lassign $entry clock inst pin here
-        set shortfall [expr {[mean [register_arrivals $clock]] - $cts(sram_lead) - [pin_arrival $inst $pin]}]
+        lassign $entry clock inst pins here
+        set shortfall [expr {[mean [register_arrivals $clock]] - $cts(sram_lead) - [pin_arrival $inst [lindex $pins 0]]}]
         if {$shortfall > $cts(pad_tolerance)} {
-            incr added [add_pads [sta_pin $inst $pin] $here sram_clock_delay $shortfall]
+            incr added [add_pads [group_pins $inst $pins] $here sram_clock_delay $shortfall]
         }
     }
     puts [format "delay cells, pass %d: %d" $pass $added]
@@ -848,10 +868,10 @@ puts [format "branches %d, insertion from the muxes %.3f to %.3f ns, target %.3f
     [llength $branches] [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $target $pad_count]
 set sram_report {}
 foreach entry $sram_hung {
-    lassign $entry clock inst pin here net_name
+    lassign $entry clock inst pins here net_name
     set wanted [expr {[mean [register_arrivals $clock]] - $cts(sram_lead)}]
-    set time [pin_arrival $inst $pin]
-    lappend sram_report [format "%-28s %-6s %-6s %8.3f %8.3f %8.3f  %s" [$inst getName] $pin $clock \
+    set time [pin_arrival $inst [lindex $pins 0]]
+    lappend sram_report [format "%-28s %-18s %-6s %8.3f %8.3f %8.3f  %s" [$inst getName] [join $pins +] $clock \
         $wanted $time [expr {$time - $wanted}] $net_name]
 }
 step "delay cells"
@@ -927,7 +947,7 @@ foreach clock $domains {
         [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] [llength $arrivals]]
 }
 puts $summary ""
-puts $summary [format "%-28s %-6s %-6s %8s %8s %8s  %s" SRAM pin clock wanted arrival error "tree net"]
+puts $summary [format "%-28s %-18s %-6s %8s %8s %8s  %s" SRAM pins clock wanted arrival error "tree net"]
 puts $summary [join $sram_report \n]
 puts $summary ""
 foreach corner_name $corner_names {

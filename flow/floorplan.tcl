@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# floorplan.tcl  Core size, macro rows, spine and pins
+# floorplan.tcl  Outline, macro rows, spine and pins
 # ---------------------------------------------------------------
 source flow/settings.tcl
 source flow/pin_order.tcl
@@ -44,7 +44,7 @@ set buffers_after [llength [lsearch -all [lmap inst [$block getInsts] {[$inst ge
 note [format "%-34s %10d -> %d" "buffers removed" $buffers_before $buffers_after]
 
 # ---------------------------------------------------------------
-# Core size
+# Outline
 # ---------------------------------------------------------------
 set std_area 0.0
 set sram_area 0.0
@@ -59,28 +59,22 @@ foreach inst [$block getInsts] {
         incr std_count
     }
 }
-set core_area [expr {($std_area + $sram_area) / $floorplan(utilization)}]
-set core_width [snap [expr {sqrt($core_area * $floorplan(aspect))}] $common(site_width)]
-set core_height [snap [expr {$core_area / $core_width}] $common(row_height)]
-# The core corner lies on the site grid across and on the row grid up
-set core_x0 $floorplan(core_margin_x)
-set core_y0 $floorplan(core_margin_y)
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1 [expr {$core_x1 + $core_x0}]
-set die_y1 [expr {$core_y1 + $core_y0}]
+lassign $floorplan(die) die_x0 die_y0 die_x1 die_y1
+lassign $floorplan(core) core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set core_area [expr {$core_width * $core_height}]
 
 note [format "%-34s %10d" "standard cells" $std_count]
 note [format "%-34s %10.0f um2" "standard-cell area" $std_area]
 note [format "%-34s %10.0f um2" "SRAM area" $sram_area]
-note [format "%-34s %10.2f" "utilization" $floorplan(utilization)]
-note [format "%-34s %10.0f um2" "core area, (cells + SRAM) / util" $core_area]
-note [format "%-34s %10.2f x %.2f um" "core, 3:2 and snapped to rows" $core_width $core_height]
 note [format "%-34s %10.2f x %.2f um" "die" $die_x1 $die_y1]
+note [format "%-34s %10.2f x %.2f um at %.2f %.2f" "core" $core_width $core_height $core_x0 $core_y0]
+note [format "%-34s %10.1f%%" "starting utilization" [expr {100.0 * ($std_area + $sram_area) / $core_area}]]
 
 initialize_floorplan -site $common(site) \
-    -die_area [list 0 0 $die_x1 $die_y1] \
-    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+    -die_area $floorplan(die) \
+    -core_area $floorplan(core)
 
 # ---------------------------------------------------------------
 # Tracks
@@ -362,6 +356,15 @@ proc place_one {bterm layer x y side} {
     }
     place_pin -pin_name [$bterm getName] -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
 }
+proc place_along {bterm layer position side} {
+    lassign $::floorplan(die) x0 y0 x1 y1
+    switch $side {
+        west  { place_one $bterm $layer [expr {$x0 + 0.4}] $position $side }
+        east  { place_one $bterm $layer [expr {$x1 - 0.4}] $position $side }
+        north { place_one $bterm $layer $position [expr {$y1 - 0.4}] $side }
+        south { place_one $bterm $layer $position [expr {$y0 + 0.4}] $side }
+    }
+}
 
 # Sample bus at the sample pitch from the spine's west edge, bit i at the same x on both edges
 set sample_x0 [expr {ceil(($spine_x0 + 2.0) / 0.48) * 0.48}]
@@ -377,6 +380,13 @@ foreach {side base} {north sample_in south sample_out} {
 }
 set segment(north,spine_east) [list [expr {$sample_end + 4.0}] [expr {$spine_x1 - 2.0}]]
 set segment(south,spine_east) $segment(north,spine_east)
+
+# Added ports may run on into the halo beside the spine, never over a macro
+foreach key [array names segment] {
+    set reach($key) [lindex $segment($key) 1]
+}
+set reach(north,spine_east) [expr {$spine_x1 + $halo}]
+set reach(south,spine_east) $reach(north,spine_east)
 
 # Every other segment spreads its ports evenly on tracks
 set placed {sample_in sample_out}
@@ -412,13 +422,36 @@ foreach {side name bases} $pin_order {
     set i 0
     foreach bterm $bterms {
         set position [expr {$start + $i * $pitch}]
-        switch $side {
-            west  { place_one $bterm $layer 0.4 $position $side }
-            east  { place_one $bterm $layer [expr {$die_x1 - 0.4}] $position $side }
-            north { place_one $bterm $layer $position [expr {$die_y1 - 0.4}] $side }
-            south { place_one $bterm $layer $position 0.4 $side }
-        }
+        place_along $bterm $layer $position $side
         incr i
+    }
+    set last($side,$name) [list $layer [expr {$start + ($count - 1) * $pitch}] $min_pitch]
+}
+
+# Ports added after release 1.0 follow the last port of their segment at the
+# least pitch, so that every pin of release 1.0 keeps its place
+foreach {side name bases} $pin_added {
+    if {![info exists last($side,$name)]} {
+        error "floorplan: added ports on $side $name, a segment that holds no port"
+    }
+    lassign $last($side,$name) layer position pitch
+    set bterms {}
+    foreach base $bases {
+        if {$base in $placed} {
+            error "floorplan: port $base stands twice in the pin order"
+        }
+        lappend bterms {*}[bus_bits $base]
+        lappend placed $base
+    }
+    set end [expr {$position + [llength $bterms] * $pitch}]
+    if {$end > $reach($side,$name)} {
+        error [format "floorplan: %d added pins on %s %s reach %.2f um, beyond %.2f um" \
+            [llength $bterms] $side $name $end $reach($side,$name)]
+    }
+    note [format "%-34s %10d pins, pitch %.2f um, from %.2f" "$side $name, added" [llength $bterms] $pitch [expr {$position + $pitch}]]
+    foreach bterm $bterms {
+        set position [expr {$position + $pitch}]
+        place_along $bterm $layer $position $side
     }
 }
 

@@ -40,3 +40,12 @@ lappend pin_order \
 lappend pin_order \
     south  spine       {sample_out} \
     south  spine_east  {tclk test_mode scan_en scan_in scan_out}
+
+# ---------------------------------------------------------------
+# Ports added after release 1.0
+# ---------------------------------------------------------------
+# Each group continues its segment past the last port of release 1.0, whose
+# pins keep their places
+set pin_added {
+    south  spine_east  {mbist_run mbist_done mbist_fail}
+}

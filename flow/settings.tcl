@@ -33,10 +33,9 @@ set synth(tie_low)             {sg13g2_tielo L_LO}
 # ---------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------
-set floorplan(utilization)     0.52
-set floorplan(aspect)          1.5
-set floorplan(core_margin_x)   10.08
-set floorplan(core_margin_y)   11.34
+# Outline of release 1.0, which the chip fixes (um, lower left, upper right)
+set floorplan(die)             {0.00  0.00  2135.52 1432.62}
+set floorplan(core)            {10.08 11.34 2125.44 1421.28}
 set floorplan(spine_width)     180.0
 set floorplan(sample_slot)     5.76
 set floorplan(west_gap_min)    90.0

@@ -321,46 +321,10 @@ if {$part eq "model" && $corner_name eq "slow"} {
     write_verilog -remove_cells $route(fill_cells) $views/$design.v
     file copy -force $build/final.gds $views/$design.gds
 
-    # One line per signal pin, by edge, in increasing position along the
-    # edge: bottom to top on west and east, west to east on north and south.
-    # The supply pins are the TopMetal1 straps over the whole block.
+    source flow/pin_list.tcl
     set block [ord::get_db_block]
     set unit [expr {double([$block getDbUnitsPerMicron])}]
     set die [$block getDieArea]
-    set pins {}
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getSigType] in {POWER GROUND}} {
-            continue
-        }
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                set xlo [$box xMin]
-                set ylo [$box yMin]
-                set xhi [$box xMax]
-                set yhi [$box yMax]
-                if {$xlo == [$die xMin]} {
-                    set edge west
-                } elseif {$xhi == [$die xMax]} {
-                    set edge east
-                } elseif {$yhi == [$die yMax]} {
-                    set edge north
-                } elseif {$ylo == [$die yMin]} {
-                    set edge south
-                } else {
-                    continue
-                }
-                if {$edge in {west east}} {
-                    set position [expr {($ylo + $yhi) / 2.0 / $unit}]
-                    set width [expr {($yhi - $ylo) / $unit}]
-                } else {
-                    set position [expr {($xlo + $xhi) / 2.0 / $unit}]
-                    set width [expr {($xhi - $xlo) / $unit}]
-                }
-                lappend pins [list [lsearch {west east north south} $edge] $position [$bterm getName] $edge \
-                    [[$box getTechLayer] getName] $width]
-            }
-        }
-    }
     set pin_order $views/${design}_pins.txt
     set handle [open $pin_order w]
     puts $handle "# [file tail $pin_order]  Pin order of $design by edge"
@@ -368,9 +332,6 @@ if {$part eq "model" && $corner_name eq "slow"} {
     puts $handle [format "# die %.3f x %.3f um, origin at the lower left corner; position is the pin centre in um" \
         [expr {[$die dx] / $unit}] [expr {[$die dy] / $unit}]]
     puts $handle [format "# %-22s %-6s %10s %-10s %6s" pin edge position layer width]
-    foreach pin [lsort -integer -index 0 [lsort -real -index 1 $pins]] {
-        lassign $pin rank position name edge layer width
-        puts $handle [format "%-24s %-6s %10.3f %-10s %6.3f" $name $edge $position $layer $width]
-    }
+    puts $handle [join [pin_lines] \n]
     close $handle
 }

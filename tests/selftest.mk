@@ -13,7 +13,8 @@ SELFTEST_JOBS  ?= 2
 # The two long cases come first, so that they run side by side
 SELFTEST_CASES := clock-limits scan-enable scan-input reset-tied \
                   hold-limit hold-loose hold-list hold-database \
-                  clock-loose clock-database floorplan-flip floorplan-row
+                  clock-loose clock-database floorplan-flip floorplan-row \
+                  floorplan-outline floorplan-pin floorplan-bist-clock
 
 export SELFTEST_BUILD SELFTEST_OUT
 

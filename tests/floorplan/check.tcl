@@ -68,15 +68,31 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------
-# Utilization and shape
+# Outline, utilization and shape
 # ---------------------------------------------------------------
-# The core is sized from the synthesized cell area, ABC buffers removed,
-# so the starting utilization is taken from the synthesis report and the
-# core of this database. The band is 50 to 54% around the planned 52%.
+# The die and core of release 1.0 belong to the chip, in um, lower left and
+# upper right corner. The settings and the database must both give them.
+set outline(die)  {0.00  0.00  2135.52 1432.62}
+set outline(core) {10.08 11.34 2125.44 1421.28}
+foreach part {die core} {
+    set box [expr {$part eq "die" ? $die : $core}]
+    set found [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    set same 1
+    foreach value $found setting $floorplan($part) wanted $outline($part) {
+        if {abs($value - $wanted) > 0.0005 || abs($setting - $wanted) > 0.0005} {
+            set same 0
+        }
+    }
+    set shown [lmap values [list $found $floorplan($part)] {join [lmap value $values {format %.2f $value}]}]
+    rule outline_$part $same [format "%s %s um in the database, %s in the settings, planned %s" \
+        $part {*}$shown [join $outline($part)]]
+}
+
+# The starting utilization is taken from the synthesized cell area without
+# the ABC buffers, as the floorplan stage reads it, over this core. The band
+# is 50 to 54% around the planned 52%.
 set start_low  0.50
 set start_high 0.54
-rule utilization_setting [expr {abs($floorplan(utilization) - 0.52) < 1e-6}] \
-    "floorplan(utilization) = $floorplan(utilization), planned 0.52"
 
 set macro_area 0.0
 foreach inst $macros {
@@ -237,6 +253,7 @@ set pin_plan {
     scan_en         south
     scan_in*        south
     scan_out*       south
+    mbist_*         south
 }
 
 set die_x1 [um [$die xMax]]
@@ -294,6 +311,33 @@ proc mean_y {pattern} {
 }
 rule pin_bands [expr {[mean_y pipe_rx_*] > [mean_y pipe_tx_*] && [mean_y tl_*] > [mean_y ahb_*]}] \
     "PIPE receive above transmit on the west edge, transaction stream above AHB-Lite on the east edge"
+
+# The committed pin order may only gain lines: every pin in it keeps its
+# edge, position, layer and width, in the same order
+source flow/pin_list.tcl
+set pin_file views/nooksack_dll_pins.txt
+if {![file exists $pin_file]} {
+    rule pin_order 0 "no committed pin order $pin_file"
+} else {
+    set file [open $pin_file]
+    set committed [lsearch -all -inline -not -regexp [split [string trim [read $file]] \n] {^#}]
+    close $file
+    set built [pin_lines]
+    set at 0
+    set lost {}
+    foreach line $committed {
+        set found [lsearch -exact -start $at $built $line]
+        if {$found < 0} {
+            lappend lost [lindex $line 0]
+        } else {
+            set at [expr {$found + 1}]
+        }
+    }
+    set kept_names [lmap line $committed {lindex $line 0}]
+    set added [lmap line $built {expr {[lindex $line 0] in $kept_names ? [continue] : [lindex $line 0]}}]
+    rule pin_order [expr {[llength $committed] > 0 && [llength $lost] == 0}] \
+        "[expr {[llength $committed] - [llength $lost]}] of [llength $committed] committed pins kept, [llength $lost] moved or lost [some $lost], [llength $added] added [some $added]"
+}
 
 # ---------------------------------------------------------------
 # Scan chains
@@ -466,6 +510,54 @@ foreach inst $cells {
     }
 }
 rule every_flop [expr {[llength $unscanned] == 0}] "[llength $unscanned] flip-flops on no chain [some $unscanned]"
+
+# ---------------------------------------------------------------
+# SRAM BIST clocks
+# ---------------------------------------------------------------
+# A port whose functional clock is lclk has its BIST clock on the same net,
+# so that the Liberty's output arcs from the functional clock pin are the
+# true ones in a test. Staging port A works on cclk and takes lclk on its
+# own BIST clock pin.
+# slot            port   BIST clock
+set bist_plan {
+    u_stage0        A      lclk
+    u_stage0        B      shared
+    u_stage1        A      lclk
+    u_stage1        B      shared
+    u_stage2        A      lclk
+    u_stage2        B      shared
+    u_stage3        A      lclk
+    u_stage3        B      shared
+    u_replay0       A      shared
+    u_replay1       A      shared
+    u_phase_table   A      shared
+}
+foreach {slot port plan} $bist_plan {
+    if {![info exists slot_inst($slot)]} {
+        rule bist_clock/$slot/$port 0 "no macro in slot $slot"
+        continue
+    }
+    set inst $slot_inst($slot)
+    set nets {}
+    foreach pin [list ${port}_CLK ${port}_BIST_CLK] {
+        set iterm [$inst findITerm $pin]
+        lappend nets [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    }
+    lassign $nets clock_net bist_net
+    if {$clock_net eq "NULL" || $bist_net eq "NULL"} {
+        rule bist_clock/$slot/$port 0 "[$inst getName] ${port}_CLK or ${port}_BIST_CLK is unconnected"
+        continue
+    }
+    set bist_clock [clock_of $bist_net]
+    if {$plan eq "shared"} {
+        set ok [expr {[$bist_net getId] == [$clock_net getId] && $bist_clock eq "lclk"}]
+        set detail "${port}_BIST_CLK on [$bist_net getName] ($bist_clock), ${port}_CLK on [$clock_net getName]"
+    } else {
+        set ok [expr {$bist_clock eq "lclk" && [$bist_net getId] != [$clock_net getId]}]
+        set detail "${port}_BIST_CLK on [$bist_net getName] ($bist_clock), planned an lclk net of its own"
+    }
+    rule bist_clock/$slot/$port $ok $detail
+}
 
 # ---------------------------------------------------------------
 # Routing layers

@@ -190,6 +190,37 @@ case $name in
     run_check env PLACED_ODB="$dir/place.odb" "${openroad[@]}" tests/floorplan/check.tcl
     ;;
 
+  # The release outline and the committed pin order, on the placed database
+  floorplan-outline)
+    need "$build/place.odb"
+    SELFTEST_DB=$build/place.odb SELFTEST_COPY=$dir/place.odb SELFTEST_CHANGE=outline \
+      "${openroad[@]}" tests/selftest/damage_floorplan.tcl > "$dir/edit.log" 2>&1 || edit_failed
+    expected=('^FAIL  outline_die ')
+    unexpected=('^FAIL  outline_core ')
+    ln -sfn "$(cd "$build" && pwd)/reports" "$dir/reports"
+    run_check env PLACED_ODB="$dir/place.odb" "${openroad[@]}" tests/floorplan/check.tcl
+    ;;
+
+  floorplan-pin)
+    need "$build/place.odb"
+    SELFTEST_DB=$build/place.odb SELFTEST_COPY=$dir/place.odb SELFTEST_CHANGE=pin \
+      "${openroad[@]}" tests/selftest/damage_floorplan.tcl > "$dir/edit.log" 2>&1 || edit_failed
+    expected=('^FAIL  pin_order .* 1 moved or lost scan_out\[7\]')
+    ln -sfn "$(cd "$build" && pwd)/reports" "$dir/reports"
+    run_check env PLACED_ODB="$dir/place.odb" "${openroad[@]}" tests/floorplan/check.tcl
+    ;;
+
+  # The BIST clock rule judges the routed database
+  floorplan-bist-clock)
+    need "$build/final.odb"
+    SELFTEST_DB=$build/final.odb SELFTEST_COPY=$dir/final.odb SELFTEST_CHANGE=bist_clock \
+      "${openroad[@]}" tests/selftest/damage_floorplan.tcl > "$dir/edit.log" 2>&1 || edit_failed
+    expected=('^FAIL  bist_clock/u_stage2/B ' '^FAIL  bist_clock/u_stage1/A ')
+    unexpected=('^FAIL  bist_clock/u_stage[03]/' '^FAIL  bist_clock/u_(replay|phase)')
+    ln -sfn "$(cd "$build" && pwd)/reports" "$dir/reports"
+    run_check env PLACED_ODB="$dir/final.odb" "${openroad[@]}" tests/floorplan/check.tcl
+    ;;
+
   *)
     echo "selftest: no case $name"
     exit 1
