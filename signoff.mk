@@ -4,7 +4,7 @@
 SIGNOFF_OUT   := build/signoff/full
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
-VIEW_SESSIONS := slow:model typ:model fast:model slow:func typ:func fast:func slow:shift slow:capture
+VIEW_SESSIONS := slow:model typ:model fast:model fast:min slow:func typ:func fast:func slow:shift slow:capture
 OWN_CHECKS    := own-scan-shift own-reset-xcheck own-clock own-floorplan
 
 .PHONY: views signoff signoff-tool signoff-own $(OWN_CHECKS)

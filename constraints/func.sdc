@@ -82,6 +82,12 @@ set_max_delay -ignore_clock_latency 8.0    -from [get_ports lclk_rst_n]
 set_max_delay -ignore_clock_latency 10.0   -from [get_ports sclk_rst_n]
 set_false_path -hold                       -from [get_ports {cclk_rst_n lclk_rst_n sclk_rst_n}]
 
+# cclk_rst_n also reaches the first stage of a sync_2ff on lclk in u_mbist,
+# which samples it as a start condition of the memory test. The input delay
+# on lclk keeps OpenSTA from counting that stage as unconstrained, and the
+# bound above replaces its setup check.
+set_input_delay -clock lclk 0.0 [get_ports cclk_rst_n]
+
 # ---------------------------------------------------------------
 # Crossings between cclk and lclk
 # ---------------------------------------------------------------

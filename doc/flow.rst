@@ -31,7 +31,7 @@ also from ``flow/backend_settings.tcl``.
    * - ``floorplan``
      - ``floorplan.tcl``, ``pin_order.tcl``
      - ``floorplan.odb``
-     - ABC buffers removed, core size, macro rows, spine, pins, tracks
+     - ABC buffers removed, outline, macro rows, spine, pins, tracks
    * - ``scan``
      - ``scan.tcl``
      - ``scan.odb``
@@ -150,9 +150,9 @@ follow, together with one option of ``flow/synth.tcl``.
    * - ``synth(dont_use)``
      - lgcp_1, sighold, slgcp_1, dfrbp_2
      - clock gates come only from the ``clock_gate`` wrapper
-   * - ``floorplan(utilization)``
-     - 0.52
-     - starting utilization of the specification
+   * - ``floorplan(die)``, ``floorplan(core)``
+     - die 2135.52 x 1432.62 um, core 10.08, 11.34 to 2125.44, 1421.28 um
+     - the outline of release 1.0, which the chip fixes (section 3.1)
    * - ``floorplan(halo)``
      - 10 um
      - rows are cut this far around each SRAM
@@ -416,45 +416,48 @@ Extraction uses the platform's ``rcx_patterns.rules``, which are nominal.
 3. Floorplan
 ============
 
-3.1 Core size
--------------
+3.1 Outline
+-----------
 
-The floorplan stage sizes the core from the synthesized netlist after the ABC
-buffers are removed::
-
-   core area = (standard-cell area + SRAM area) / 0.52
-   width     = sqrt(1.5 * core area), on the 0.48 um site grid
-   height    = core area / width, on the 3.78 um row grid
-
-The die adds 10.08 um on the west and east sides and 11.34 um on the north
-and south sides. The core follows the netlist that the stage reads, so every
-new synthesis can move the outline by a few sites. The synthesis of run
-full4 (RTL of commit 7a3f91c) gave the figures below, taken from
+The die and core are those of release 1.0 and are given as numbers in
+``flow/settings.tcl``, because the chip has placed the block. Release 1.0
+sized its core from its own synthesis at 52% starting utilization, with a
+3:2 aspect ratio and margins of 10.08 um on the west and east sides and
+11.34 um on the north and south sides, and the memory test must fit in that
+outline. The floorplan stage reports the starting utilization, the cell and
+SRAM area after the ABC buffers are removed over the core area, and the
+floorplan rules hold it to 50 to 54% (section 12.2). The figures of release
+1.0 (run full4) and of the memory test (run cts5) follow, taken from
 ``reports/synth_area.txt`` and ``reports/floorplan.txt``.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Value
+     - full4
+     - cts5
    * - Synthesized cells
-     - 110,764, of which 57,109 ABC buffers, 2 ties and 11,095 flip-flops
-   * - Cells without ABC buffers and ties
-     - 53,653
-   * - Standard cells after the floorplan removes the ABC buffers
+     - 110,764, of which 57,109 ABC buffers and 11,095 flip-flops
+     - 111,467, of which 57,482 ABC buffers and 11,157 flip-flops
+   * - Standard cells after the ABC buffers are removed
      - 53,637 cells, 952,096 um2
+     - 53,974 cells, 956,341 um2
    * - SRAM area
      - 599,555 um2
-   * - Core area, (952,096 + 599,555) / 0.52
-     - 2.984 mm2
+     - 599,555 um2
    * - Core
-     - 2115.36 um x 1409.94 um
+     - 2115.36 um x 1409.94 um (2.983 mm2)
+     - the same
    * - Die
      - 2135.52 um x 1432.62 um
+     - the same
+   * - Starting utilization
+     - 52.0%
+     - 52.2%
 
-The cell count is 68% above the estimate of 32,000, so the core is 11% wider
-than the 1900 um of the plan. The measured outline and utilization of the
-routed design are given in the specification (section 9).
+The memory test adds 337 cells and 62 flip-flops, so the outline holds it
+with room to spare. The measured outline and utilization of the routed
+design are given in the specification (section 9).
 
 3.2 Macro rows
 --------------
@@ -568,7 +571,8 @@ specification's interfaces.
    * - South
      - spine
      - ``sample_out[271:0]``, then ``tclk``, ``test_mode``, ``scan_en``,
-       ``scan_in[7:0]``, ``scan_out[7:0]``
+       ``scan_in[7:0]``, ``scan_out[7:0]``, then ``mbist_run``,
+       ``mbist_done``, ``mbist_fail[6:0]``
      - Metal2 and Metal4
 
 Bit i of the sample bus lies 0.48 um times i east of the first bit on both
@@ -576,6 +580,14 @@ edges, on Metal2 for even bits and Metal4 for odd bits, so each layer carries
 a pin on every other track. Every other segment spreads its pins evenly on
 the tracks, at least 0.84 um apart on the west and east edges and 0.96 um on
 the north and south edges.
+
+Every pin of release 1.0 keeps its edge, position, layer and width. Ports
+added since are listed apart in ``flow/pin_order.tcl`` and continue their
+segment past its last pin of release 1.0 at the least pitch, so that the
+even spread of the older pins is not recomputed. The nine memory-test pins
+follow ``scan_out[7]`` (x 1152.96 um) at 0.96 um from x 1153.92 to
+1161.60 um on Metal2, in the halo between the spine and ``u_replay1``. The
+stage stops if added pins would reach a macro.
 
 4. Power grid
 =============
@@ -810,6 +822,15 @@ register arrival of the domain less 0.20 ns. In run full4 the eleven SRAM
 clock pins came within -0.051 to +0.053 ns of their wanted arrival on
 placement estimates.
 
+Since release 1.1 the BIST clock pin of every port whose functional clock
+is lclk (staging port B, both replay macros and the phase table) is on the
+net of its functional clock pin. The pins of one port on one net form a
+group that shares the buffer and the delay cells of its functional clock
+pin, whose arrival stands for the group, so the BIST clock pin gets no
+arrival of its own. Staging port A works on cclk, and its BIST clock pin
+on lclk is a sink of its own with its own buffer and the same lead, so the
+lclk tree has four more SRAM sinks than in release 1.0.
+
 7.6 Repair
 ----------
 
@@ -968,6 +989,8 @@ listed below.
        ``nooksack_dll_slow.lib``, ``_typ.lib``, ``_fast.lib``; the slow
        session also ``nooksack_dll.lef``, ``nooksack_dll.v``,
        ``nooksack_dll.gds`` and ``nooksack_dll_pins.txt``
+   * - fast: ``min``
+     - ``nooksack_dll_fast_min.lib``, the earliest arcs of the fast corner
    * - slow, typical, fast: ``func``
      - STA figures of the compared ports; the slow session also
        ``nooksack_dll_func.sdc``
@@ -987,13 +1010,28 @@ netlist leaves out the fill cells, the GDS is a copy of ``final.gds``, and the
 pin order lists every signal pin with its edge, position, layer and width.
 The text views carry a header that names ``flow/views.tcl``.
 
+``write_timing_model`` has no option for the earliest arcs. It takes every
+clock-to-output from the late analysis, while the early analysis loads each
+cell pin with the bottom of the Liberty's capacitance range, and the
+earliest clock-to-output of run full9 was 0.03 to 0.07 ns below the model at
+the fast corner. The ``min`` session therefore reads a run-time copy of the
+fast cell Liberty in ``build/nooksack_dll/views_min/`` with every
+capacitance range at its least value, so that the late analysis equals the
+early one, and writes the model again from the fast SPEF of the ``model``
+session. Its clock-to-output tables are the earliest arcs, and its hold
+values equal those of ``nooksack_dll_fast.lib``. Its setup values are too
+small and must not be used, so the chip reads it for the early analysis
+only (``read_liberty -min``). On the routed database of run full9 its
+earliest clock-to-output matched STA without derates within 1 ps at every
+compared output, against 31 to 72 ps with the latest model.
+
 Each ``model`` session also times the compared ports of every interface under
 the model's own conditions, and each ``func`` session times them under the
 full constraints, then without derates, then also without uncertainty.
 ``reports/views_ports_CORNER.txt`` sets the model beside STA and splits the
 difference. The integration notes (section 4.3) give the figures.
 
-Copies of the LEF, the three Liberty models, the three SDC views and the pin
+Copies of the LEF, the four Liberty models, the three SDC views and the pin
 order are kept under ``views/``, and the ``[[rebuilt]]`` entries of
 ``signoff/nooksack_dll.toml`` make every sign-off run compare them with the
 views just built. GDS, netlist and SPEF are built, never committed.
@@ -1057,9 +1095,10 @@ limit but never raise it.
        each reset alone
    * - ``own-floorplan``
      - ``tests/floorplan/check.tcl``
-     - the routed design keeps the floorplan and scan rules (utilization,
-       aspect, macro rows and orientation, spine, keep-outs, pin sides and
-       order, chains, routing and supply layers)
+     - the routed design keeps the floorplan and scan rules (outline of
+       release 1.0, utilization, aspect, macro rows and orientation, spine,
+       keep-outs, pin sides and order, the committed pin order kept, chains,
+       SRAM BIST clock nets, routing and supply layers)
 
 The clock script extracts the routed database once and starts one session
 for each mode and corner, as sign-off does. It takes each sink midway
@@ -1081,6 +1120,13 @@ left out of its list, since it carries the last flop of each chain.
 ``make own-selftest`` runs every check on a damaged input, and on the build
 of run route2 each of them failed as it should (verification document,
 section 4.2).
+
+The floorplan rules of release 1.1 (outline, committed pin order, SRAM BIST
+clock nets) have cases of their own in ``make own-selftest``
+(``floorplan-outline``, ``floorplan-pin``, ``floorplan-bist-clock``). Each
+failed as it should on a damaged copy of the placed or globally routed
+database of run cts5, and the BIST clock rule also failed on every port of
+the routed database of run full9, whose BIST clocks are tied low.
 
 13. Results
 ===========
@@ -1345,5 +1391,3 @@ The following is open:
   6.4).
 * The sample port buffers, which the clock stage puts into their slots,
   although placement is the stage that should keep them there.
-* The outline, which follows each synthesis (section 3.1), so the integration
-  outline holds only for the run that is handed off.

@@ -293,6 +293,19 @@ clock edge at the clock pin, and an output carries one clock-to-output table
 over its load. The model holds no derate and no clock uncertainty, so the
 chip applies its own.
 
+``views/nooksack_dll_fast_min.lib`` holds the earliest arcs of the fast
+corner. ``write_timing_model`` has no option for them, because it takes every
+clock-to-output from the late analysis, which loads each cell pin with the
+top of its Liberty capacitance range. The earliest-arc model is therefore
+written in a session of its own from a run-time copy of the fast cell
+Liberty with every capacitance range at its least value. Its clock-to-output
+tables are the earliest arcs and its hold values equal those of
+``nooksack_dll_fast.lib``, but its setup values are too small. The chip reads
+it for the early analysis only, beside the fast model for the late one::
+
+    read_liberty -corner fast -max nooksack_dll_fast.lib
+    read_liberty -corner fast -min nooksack_dll_fast_min.lib
+
 ``make views`` sets each model beside STA of the routed design with the same
 parasitics and the full constraints, and splits the difference into the
 derates, the clock uncertainty, the driving cell and the rest
@@ -329,7 +342,10 @@ corner), the uncertainty (3% of the
 period for setup, 50 ps for hold) and the ``sg13g2_buf_4`` driver on clock and
 data pins (-0.08 to +0.12 ns) are set aside. The earliest clock-to-output is
 the exception: the model has one table, the latest, and STA without derates
-gives 0.03 to 0.15 ns less. The scan inputs differ by 1.8 to 5.1 ns because
+gives 0.03 to 0.15 ns less. At the fast corner the earliest-arc model closes
+that gap. Written by the flow of release 1.1 on the routed database of run
+full9, it matched STA without derates within 1 ps at every compared output,
+where the latest model lay 0.031 to 0.072 ns above it. The scan inputs differ by 1.8 to 5.1 ns because
 ``func`` bounds them by 7.2727 ns without clock latency, while the model turns
 that bound into a setup value against the clock.
 
@@ -402,11 +418,12 @@ level.
 * Hold at the PIPE outputs against the PHY. The block meets the PHY's 0.2 ns
   hold in its own constraints (worst output hold of run full9 in ``func``,
   fast corner: 0.135 ns, at ``sample_out[127]``), with one delay cell on each
-  data and K bit. The timing model has only the latest clock-to-output, so a
-  chip that times hold from it reads the PIPE outputs 0.05 ns later than they
-  can be at the fast corner and 0.10 ns later at the slow corner, before
-  derates (section 4.3).
-  Time PIPE hold flat from the netlist and SPEF, or subtract that margin.
+  data and K bit. At the fast corner the chip times hold from the
+  earliest-arc model (section 4.3). The slow and typical models have only
+  the latest clock-to-output, so a chip that times hold from them reads the
+  PIPE outputs up to 0.10 ns later than they can be at the slow corner,
+  before derates. At those corners time PIPE hold flat from the netlist and
+  SPEF, or subtract that margin.
 * ``pipe_retrain`` has no delay cell. Its earliest clock-to-output of run
   full9 is 1.474 ns at the fast corner, from the clock pin.
 * The sample bus between its neighbours. The block holds exactly two register

@@ -2,7 +2,8 @@
 # views.tcl  Hand-off views of the routed block
 # ---------------------------------------------------------------
 # One session for each corner and part, because with several corners loaded
-# the fast timing model gets the slow clock-to-output times.
+# the fast timing model gets the slow clock-to-output times. Part min runs
+# after part model of its corner and reads its parasitics.
 source flow/settings.tcl
 source flow/backend_settings.tcl
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : $common(threads)}]
@@ -96,12 +97,83 @@ proc write_port_figures {file label} {
     close $handle
 }
 
+# Setup and hold of a port in a written model, and its latest and earliest
+# clock-to-output at the output load plus the pin's own capacitance, as the
+# chip counts it. Setup, hold and latest are the worst of rise and fall.
+proc model_figures {text port} {
+    set start [string first "pin(\"$port\")" $text]
+    set block [string range $text $start [string first "pin(" $text [expr {$start + 5}]]]
+    set figures [dict create setup {} hold {} latest {} earliest {}]
+    regexp {capacitance : ([0-9.]+);} $block -> pin_capacitance
+    set load [expr {$::output_load + $pin_capacitance}]
+    foreach timing [lrange [split [string map {timing() \x01} $block] \x01] 1 end] {
+        regexp {related_pin : "([^"]+)"} $timing -> clock
+        regexp {timing_type : (\w+)} $timing -> type
+        set values {}
+        foreach {-> value} [regexp -all -inline {_constraint\(scalar\) \{\s*values\("([^"]+)"\)} $timing] {
+            lappend values $value
+        }
+        foreach {-> axis table} [regexp -all -inline {cell_(?:rise|fall)\(\w+\) \{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\)} $timing] {
+            set axis [split [string map {" " ""} $axis] ,]
+            set table [split [string map {" " ""} $table] ,]
+            for {set i 1} {$i < [llength $axis] - 1 && [lindex $axis $i] < $load} {incr i} {}
+            set x0 [lindex $axis [expr {$i - 1}]]
+            set x1 [lindex $axis $i]
+            set y0 [lindex $table [expr {$i - 1}]]
+            set y1 [lindex $table $i]
+            lappend values [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+        }
+        if {[llength $values] == 0} {
+            continue
+        }
+        set worst [list [tcl::mathfunc::max {*}$values] $clock]
+        switch $type {
+            setup_rising {dict set figures setup $worst}
+            hold_rising  {dict set figures hold $worst}
+            rising_edge  {
+                dict set figures latest $worst
+                dict set figures earliest [list [tcl::mathfunc::min {*}$values] $clock]
+            }
+        }
+    }
+    return $figures
+}
+
 # ---------------------------------------------------------------
 # Database, Liberty and parasitics
 # ---------------------------------------------------------------
 read_db $build/final.odb
 set corner_names [list $corner_name]
-source flow/read_corners.tcl
+if {$part eq "min"} {
+    # write_timing_model takes every clock-to-output from the late analysis,
+    # which loads each cell pin with the top of its capacitance range. A
+    # run-time copy of the cell Liberty with every range at its least value
+    # makes the late analysis give the earliest arcs.
+    lassign $corner($corner_name) cell_corner sram_corner
+    set handle [open $common(stdcell_dir)/lib/sg13g2_stdcell_$cell_corner.lib]
+    set text [read $handle]
+    close $handle
+    set ranges [regsub -all {(capacitance_range\s*\(\s*)([-+0-9.eE]+)\s*,\s*[-+0-9.eE]+\s*\)} $text {\1\2, \2)} text]
+    if {$ranges == 0} {
+        error "views: no capacitance range in the $cell_corner cell Liberty"
+    }
+    set least_lib $build/views_min/sg13g2_stdcell_${cell_corner}_least.lib
+    file mkdir [file dirname $least_lib]
+    set handle [open $least_lib w]
+    puts -nonewline $handle $text
+    close $handle
+    puts "views: $ranges capacitance ranges set to their least value in $least_lib"
+    define_corners $corner_name
+    read_liberty -corner $corner_name $least_lib
+    foreach master $common(sram_masters) {
+        read_liberty -corner $corner_name $common(sram_dir)/lib/${master}_$sram_corner.lib
+    }
+    if {![file exists $spef]} {
+        error "views: no $spef, which part model of the $corner_name corner writes"
+    }
+} else {
+    source flow/read_corners.tcl
+}
 
 if {$part eq "model"} {
     define_process_corner -ext_model_index 0 X
@@ -114,78 +186,50 @@ read_spef $spef
 # The timing model is written without the driving cell, which write_timing_model
 # would otherwise count into every arc. The SDC views and the STA figures keep it.
 set ::clock_tree_built 1
-set ::timing_model [expr {$part eq "model"}]
-set mode [expr {$part eq "model" ? "func" : $part}]
+set ::timing_model [expr {$part in {model min}}]
+set mode [expr {$part in {model min} ? "func" : $part}]
 read_sdc constraints/$mode.sdc
 
 # ---------------------------------------------------------------
 # Timing model
 # ---------------------------------------------------------------
-if {$part eq "model"} {
+if {$part in {model min}} {
     # The SDC's output load stays in the port nets' reduced parasitics until
     # the SPEF is read again, and the model would then count it into every
     # clock-to-output table on top of the chip's own load.
     set_load 0.0 [all_outputs]
     read_spef $spef
 
-    set library $views/${design}_$corner_name.lib
-    write_timing_model -scene $corner_name -library_name ${design}_$corner_name $library.raw
+    set name ${design}_$corner_name[expr {$part eq "min" ? "_min" : ""}]
+    set library $views/$name.lib
+    write_timing_model -scene $corner_name -library_name $name $library.raw
     set handle [open $library.raw]
     set text [read $handle]
     close $handle
     file delete $library.raw
     set handle [open $library w]
-    puts $handle "/* [file tail $library]  Timing model of $design, $corner_name corner, mode func */"
+    if {$part eq "min"} {
+        puts $handle "/* [file tail $library]  Earliest arcs of $design, $corner_name corner, mode func, for hold */"
+    } else {
+        puts $handle "/* [file tail $library]  Timing model of $design, $corner_name corner, mode func */"
+    }
     puts $handle "/* Generated by flow/views.tcl (make views) from the routed database; do not edit */"
     puts -nonewline $handle $text
     close $handle
 
-    # Setup and hold of each compared input, and clock-to-output of each
-    # compared output at the output load plus the pin's own capacitance, as
-    # the chip counts it, worst of rise and fall
-    set figures $reports/views_model_$corner_name.txt
+    set figures $reports/views_model_$corner_name[expr {$part eq "min" ? "_min" : ""}].txt
     set handle [open $figures w]
     foreach {interface inputs outputs} $compared_ports {
         foreach port [concat $inputs $outputs] {
-            set start [string first "pin(\"$port\")" $text]
-            set block [string range $text $start [string first "pin(" $text [expr {$start + 5}]]]
-            set setup ""
-            set hold ""
-            set output ""
-            regexp {capacitance : ([0-9.]+);} $block -> pin_capacitance
-            set load [expr {$output_load + $pin_capacitance}]
-            foreach timing [lrange [split [string map {timing() \x01} $block] \x01] 1 end] {
-                regexp {related_pin : "([^"]+)"} $timing -> clock
-                regexp {timing_type : (\w+)} $timing -> type
-                set values {}
-                foreach {-> value} [regexp -all -inline {_constraint\(scalar\) \{\s*values\("([^"]+)"\)} $timing] {
-                    lappend values $value
-                }
-                foreach {-> axis table} [regexp -all -inline {cell_(?:rise|fall)\(\w+\) \{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\)} $timing] {
-                    set axis [split [string map {" " ""} $axis] ,]
-                    set table [split [string map {" " ""} $table] ,]
-                    for {set i 1} {$i < [llength $axis] - 1 && [lindex $axis $i] < $load} {incr i} {}
-                    set x0 [lindex $axis [expr {$i - 1}]]
-                    set x1 [lindex $axis $i]
-                    set y0 [lindex $table [expr {$i - 1}]]
-                    set y1 [lindex $table $i]
-                    lappend values [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
-                }
-                if {[llength $values] == 0} {
-                    continue
-                }
-                set worst [tcl::mathfunc::max {*}$values]
-                switch $type {
-                    setup_rising {set setup [list $worst $clock]}
-                    hold_rising  {set hold [list $worst $clock]}
-                    rising_edge  {set output [list $worst $clock]}
-                }
-            }
-            puts $handle [list model $interface $port $setup $hold $output]
+            set found [model_figures $text $port]
+            set output [dict get $found [expr {$part eq "min" ? "earliest" : "latest"}]]
+            puts $handle [list $part $interface $port [dict get $found setup] [dict get $found hold] $output]
         }
     }
     close $handle
+}
 
+if {$part eq "model"} {
     # The same figures from STA under the model's conditions: the output
     # load again, but no derates, no uncertainty and no driving cell
     source constraints/environment.sdc
@@ -219,8 +263,9 @@ if {$part eq "func"} {
 
     # Model against STA, with the difference split into derates, uncertainty,
     # the driving cell and the rest
+    set earliest $reports/views_model_${corner_name}_min.txt
     set lines {}
-    foreach file [list $reports/views_model_$corner_name.txt $figures] {
+    foreach file [list $reports/views_model_$corner_name.txt $figures {*}[expr {[file exists $earliest] ? $earliest : ""}]] {
         set handle [open $file]
         lappend lines {*}[split [string trim [read $handle]] \n]
         close $handle
@@ -235,6 +280,9 @@ if {$part eq "func"} {
             set model($port,max) $output
             set model($port,min) $output
             set interface_of($port) $interface
+        } elseif {$label eq "min"} {
+            lassign $line label interface port setup hold output
+            set model($port,min) $output
         } else {
             lassign $line label interface port direction - max - min
             set direction_of($port) $direction
@@ -250,7 +298,11 @@ if {$part eq "func"} {
     set handle [open $reports/views_ports_$corner_name.txt w]
     puts $handle "Timing model against STA with extracted parasitics, $corner_name corner, rc$rc_name, mode func (ns)"
     puts $handle "setup and hold from the clock edge at the clock port; model clk-to-out at [expr {$output_load * 1000}] fF plus the pin capacitance"
-    puts $handle "difference = derates + uncertainty + driving cell + rest; model has one clock-to-output table for max and min"
+    if {[file exists $earliest]} {
+        puts $handle "difference = derates + uncertainty + driving cell + rest; clk-to-out min from the earliest-arc model ${design}_${corner_name}_min.lib"
+    } else {
+        puts $handle "difference = derates + uncertainty + driving cell + rest; model has one clock-to-output table for max and min"
+    }
     puts $handle ""
     puts $handle [format "%-9s %-18s %-5s %-11s %8s %8s %8s %8s %8s %8s %8s  %s" \
         interface port clock figure model STA difference derates uncert driver rest "register, delay cells"]
@@ -287,7 +339,7 @@ if {$part eq "func"} {
 # ---------------------------------------------------------------
 # Constraints
 # ---------------------------------------------------------------
-if {$part ne "model" && $corner_name eq "slow"} {
+if {$part in {func shift capture} && $corner_name eq "slow"} {
     set constraints $views/${design}_$mode.sdc
     write_sdc -no_timestamp $constraints.raw
     set handle [open $constraints.raw]

@@ -57,6 +57,15 @@ reason = "no readable register sets these bits, the ID register included, so the
 # ---------------------------------------------------------------
 # Resets
 # ---------------------------------------------------------------
+# The memory test reads the raw cclk reset as a start condition. This entry
+# stands ahead of the reset entry, which would otherwise take that path too.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["cclk_rst_n"]
+to     = ["u_mbist.*"]
+modes  = ["func"]
+reason = "the memory test starts only while cclk is in reset, and u_mbist samples the raw cclk reset as a level through a sync_2ff on lclk"
+
 [[crossing]]
 scheme = "reset"
 from   = ["cclk_rst_n", "lclk_rst_n", "sclk_rst_n"]
@@ -73,6 +82,11 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives every
 scheme = "reset"
 from   = ["u_lclk_reset.second_stage*", "u_rx_fifo.*alive*"]
 reason = "the synchronized lclk reset and the receive FIFO's alive flags change only at a reset and reach the other domain through a sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_mbist.func_hold*"]
+reason = "during a memory test func_hold holds the lclk functional logic in reset, and it joins the synchronized lclk reset ahead of its sync_2ff into cclk, so the cclk side sees that logic as in reset"
 
 # ---------------------------------------------------------------
 # Configuration and status
@@ -132,6 +146,15 @@ reason = "receive FIFO words, read only behind the synchronized write pointer"
 scheme = "qualified"
 from   = ["g_desc*.u_tx_desc_fifo.*entry*"]
 reason = "transmit descriptors, read only behind the synchronized write pointer of their queue"
+
+# ---------------------------------------------------------------
+# Memory test
+# ---------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["mbist_run"]
+modes  = ["func"]
+reason = "the chip drives mbist_run asynchronously, and u_mbist takes it through a sync_2ff on lclk"
 
 # ---------------------------------------------------------------
 # Scan

@@ -59,6 +59,7 @@ module tb_reset_xcheck;
   logic [31:0]  ahb_hwdata       = '0;
   logic         ahb_hready       = 1'b1;
   logic [271:0] sample_in        = '0;
+  logic         mbist_run        = 1'b0;
 
   // Outputs
   logic [7:0]   scan_out;
@@ -80,6 +81,8 @@ module tb_reset_xcheck;
   logic         ahb_hresp;
   logic         ahb_irq;
   logic [271:0] sample_out;
+  logic         mbist_done;
+  logic [6:0]   mbist_fail;
 
   nooksack_dll u_dut (
     .cclk             (cclk),
@@ -135,7 +138,10 @@ module tb_reset_xcheck;
     .ahb_hresp        (ahb_hresp),
     .ahb_irq          (ahb_irq),
     .sample_in        (sample_in),
-    .sample_out       (sample_out)
+    .sample_out       (sample_out),
+    .mbist_run        (mbist_run),
+    .mbist_done       (mbist_done),
+    .mbist_fail       (mbist_fail)
   );
 
   // ---------------------------------------------------------------
@@ -144,7 +150,7 @@ module tb_reset_xcheck;
   int passed = 0;
   int failed = 0;
   int unknown_count;
-  bit reported [16];
+  bit reported [17];
 
   // Each output is reported once per phase, at its first unknown sample
   task automatic check_output(input string phase, input int index, input string name,
@@ -163,7 +169,7 @@ module tb_reset_xcheck;
 
   task automatic check_phase(input string phase);
     unknown_count = 0;
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 17; i++) begin
       reported[i] = 1'b0;
     end
     repeat (CHECK_START) @(posedge lclk);
@@ -185,6 +191,8 @@ module tb_reset_xcheck;
       check_output(phase, 12, "ahb_hreadyout", 128'(ahb_hreadyout), 1);
       check_output(phase, 13, "ahb_hresp",     128'(ahb_hresp),     1);
       check_output(phase, 14, "ahb_irq",       128'(ahb_irq),       1);
+      check_output(phase, 15, "mbist_done",    128'(mbist_done),    1);
+      check_output(phase, 16, "mbist_fail",    128'(mbist_fail),    7);
     end
     if (unknown_count == 0) begin
       $display("reset_xcheck: %s: no control output unknown", phase);

@@ -52,6 +52,7 @@ module tb_scan_shift;
   logic [31:0]  ahb_hwdata       = '0;
   logic         ahb_hready       = 1'b1;
   logic [271:0] sample_in        = '0;
+  logic         mbist_run        = 1'b0;
 
   // Outputs
   logic [7:0]   scan_out;
@@ -73,6 +74,8 @@ module tb_scan_shift;
   logic         ahb_hresp;
   logic         ahb_irq;
   logic [271:0] sample_out;
+  logic         mbist_done;
+  logic [6:0]   mbist_fail;
 
   nooksack_dll u_dut (
     .cclk             (cclk),
@@ -128,7 +131,10 @@ module tb_scan_shift;
     .ahb_hresp        (ahb_hresp),
     .ahb_irq          (ahb_irq),
     .sample_in        (sample_in),
-    .sample_out       (sample_out)
+    .sample_out       (sample_out),
+    .mbist_run        (mbist_run),
+    .mbist_done       (mbist_done),
+    .mbist_fail       (mbist_fail)
   );
 
   // ---------------------------------------------------------------
