@@ -297,10 +297,11 @@ fixed in ``flow/cts.tcl``.
      - in run full3 the legalization after repair moved them by up to
        381 um, and the register spread grew from 0.28 to 0.45 ns on lclk and
        from 0.30 to 0.50 ns on cclk. Run full4 kept 0.265 ns and 0.228 ns.
-   * - ``scan_en`` during design repair
+   * - ``scan_en`` during design repair, and ``test_mode`` at placement
      - case analysis lifted
-     - a net under case analysis is not buffered, and ``scan_en`` reaches
-       every scan flop
+     - a net under case analysis is not buffered. ``scan_en`` reaches every
+       scan flop, and ``test_mode`` without a port buffer or repair reached
+       1.48 ns of slew at global route in run cts5
    * - ``cts(setup_margin)``, ``cts(setup_passes)``
      - 0 ns, 10 passes
      - setup repair by sizing, pin swaps and cloning only, keeping the
@@ -680,8 +681,10 @@ disturb the timing-driven placement of run place16. The chains are then
 stitched, the ports are buffered, ``repair_design`` fixes slew, capacitance
 and fanout with a 20% margin without ``sg13g2_buf_1``, and ``repair_timing``
 repairs setup over every violating endpoint with a 0.15 ns margin. The case
-analysis on ``scan_en`` is lifted during ``repair_design``, because a net
-under case analysis is not buffered and ``scan_en`` reaches every scan flop.
+analysis on ``scan_en`` and ``test_mode`` is lifted while the ports are
+buffered and during ``repair_design``, because a net under case analysis is
+not buffered. ``scan_en`` reaches every scan flop, and ``test_mode`` reaches
+the three clock muxes and the reset logic of the three domains.
 
 Setup repair can string dozens of ``rebuffer`` cells in series on a path
 that it then fails to close, and legalization spreads such a chain far apart.
@@ -733,7 +736,8 @@ each sample port buffer in the slot of its register. In run full4 it placed
 --------------------
 
 The clock mux of each functional clock is the first ``sg13g2_mux2`` behind
-its port, through port buffers, whose select is ``test_mode``. A path from
+its port, through port buffers, whose select is ``test_mode`` through its
+port buffer. A path from
 the clock pin to the mux is searched on a 10 um grid over the die. Macros
 with their halo are closed, the spine is open to wires at four times the
 cost but takes no buffer, and every bend costs three steps, so the trunks
@@ -1125,7 +1129,7 @@ The floorplan rules of release 1.1 (outline, committed pin order, SRAM BIST
 clock nets) have cases of their own in ``make own-selftest``
 (``floorplan-outline``, ``floorplan-pin``, ``floorplan-bist-clock``). Each
 failed as it should on a damaged copy of the placed or globally routed
-database of run cts5, and the BIST clock rule also failed on every port of
+database of run cts5 or cts6, and the BIST clock rule also failed on every port of
 the routed database of run full9, whose BIST clocks are tied low.
 
 13. Results

@@ -102,11 +102,28 @@ proc net_of {inst pin} {
     return $net
 }
 
+# Nets of a port and of the buffers behind it
+proc buffered_nets {port} {
+    set found {}
+    set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend found [$net getId]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                lappend pending [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
+    }
+    return $found
+}
+
 # The clock mux of a port is the first mux behind it, through port buffers,
-# that test_mode selects
+# that test_mode selects through its own port buffers
 proc find_clock_mux {port} {
     set block [ord::get_db_block]
-    set select [[$block findBTerm test_mode] getNet]
+    set selects [buffered_nets test_mode]
     set pending [list [[$block findBTerm $port] getNet]]
     set found {}
     while {[llength $pending] > 0} {
@@ -116,7 +133,7 @@ proc find_clock_mux {port} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {[string match sg13g2_mux2_* $master] && [[$iterm getMTerm] getName] eq "A0"
-                && [[[$inst findITerm S] getNet] getId] == [$select getId]} {
+                && [[[$inst findITerm S] getNet] getId] in $selects} {
                 lappend found $inst
             } elseif {[string match sg13g2_buf_* $master] && [$iterm isInputSignal]} {
                 lappend pending [[$inst findITerm X] getNet]

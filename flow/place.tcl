@@ -54,13 +54,14 @@ step "scan stitching"
 # ---------------------------------------------------------------
 # Design repair
 # ---------------------------------------------------------------
-# scan_en stays free here, so that repair buffers its net to every scan flop.
-# A net under case analysis is left alone, and func.sdc ties scan_en to 0.
-unset_case_analysis [get_ports scan_en]
+# scan_en and test_mode stay free here, so that the port gets a buffer and
+# repair buffers its net, to every scan flop and to the clock muxes and reset
+# logic. A net under case analysis is left alone, and func.sdc ties both to 0.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 buffer_ports
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 step "repair_design"
 
 # Setup repair at the slow corner sizes the fanout trees that repair_design
