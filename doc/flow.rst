@@ -428,7 +428,7 @@ sized its core from its own synthesis at 52% starting utilization, with a
 outline. The floorplan stage reports the starting utilization, the cell and
 SRAM area after the ABC buffers are removed over the core area, and the
 floorplan rules hold it to 50 to 54% (section 12.2). The figures of release
-1.0 (run full4) and of the memory test (run cts5) follow, taken from
+1.0 (run full4) and of the memory test (run cts6) follow, taken from
 ``reports/synth_area.txt`` and ``reports/floorplan.txt``.
 
 .. list-table::
@@ -436,7 +436,7 @@ floorplan rules hold it to 50 to 54% (section 12.2). The figures of release
 
    * - Quantity
      - full4
-     - cts5
+     - cts6
    * - Synthesized cells
      - 110,764, of which 57,109 ABC buffers and 11,095 flip-flops
      - 111,467, of which 57,482 ABC buffers and 11,157 flip-flops
@@ -1022,12 +1022,16 @@ the fast corner. The ``min`` session therefore reads a run-time copy of the
 fast cell Liberty in ``build/nooksack_dll/views_min/`` with every
 capacitance range at its least value, so that the late analysis equals the
 early one, and writes the model again from the fast SPEF of the ``model``
-session. Its clock-to-output tables are the earliest arcs, and its hold
-values equal those of ``nooksack_dll_fast.lib``. Its setup values are too
-small and must not be used, so the chip reads it for the early analysis
-only (``read_liberty -min``). On the routed database of run full9 its
-earliest clock-to-output matched STA without derates within 1 ps at every
-compared output, against 31 to 72 ps with the latest model.
+session. Its clock-to-output tables are the earliest arcs. The least
+capacitances also shorten the clock to the registers behind the inputs,
+which made its hold values up to 0.046 ns smaller than those of
+``nooksack_dll_fast.lib`` on the routed database of run full9, so the
+session replaces every setup and hold value by the fast model's, matched by
+pin, clock, check and edge, and stops if the two models differ in their
+arcs. The chip reads it for the early analysis only
+(``read_liberty -min``). On the routed database of run full9 its earliest
+clock-to-output matched STA without derates within 1 ps at every compared
+output, against 31 to 72 ps with the latest model.
 
 Each ``model`` session also times the compared ports of every interface under
 the model's own conditions, and each ``func`` session times them under the
@@ -1129,7 +1133,7 @@ The floorplan rules of release 1.1 (outline, committed pin order, SRAM BIST
 clock nets) have cases of their own in ``make own-selftest``
 (``floorplan-outline``, ``floorplan-pin``, ``floorplan-bist-clock``). Each
 failed as it should on a damaged copy of the placed or globally routed
-database of run cts5 or cts6, and the BIST clock rule also failed on every port of
+database of run cts6, and the BIST clock rule also failed on every port of
 the routed database of run full9, whose BIST clocks are tied low.
 
 13. Results

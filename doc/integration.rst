@@ -299,9 +299,11 @@ clock-to-output from the late analysis, which loads each cell pin with the
 top of its Liberty capacitance range. The earliest-arc model is therefore
 written in a session of its own from a run-time copy of the fast cell
 Liberty with every capacitance range at its least value. Its clock-to-output
-tables are the earliest arcs and its hold values equal those of
-``nooksack_dll_fast.lib``, but its setup values are too small. The chip reads
-it for the early analysis only, beside the fast model for the late one::
+tables are the earliest arcs, and its setup and hold values are copied from
+``nooksack_dll_fast.lib``, because the least capacitances would also shorten
+the clock inside the block and make hold look up to 0.046 ns easier. The
+chip reads it for the early analysis only, beside the fast model for the
+late one::
 
     read_liberty -corner fast -max nooksack_dll_fast.lib
     read_liberty -corner fast -min nooksack_dll_fast_min.lib

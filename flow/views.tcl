@@ -139,6 +139,28 @@ proc model_figures {text port} {
     return $figures
 }
 
+# Setup and hold values of a written model, as indices into its text, by
+# pin, clock, check and edge
+proc check_values {text} {
+    set group {related_pin : "([^"]+)";\s*timing_type : ((?:setup|hold)_rising);((?:\s*(?:rise|fall)_constraint\(scalar\) \{\s*values\("[^"]+"\);\s*\})+)}
+    set values [dict create]
+    foreach start [regexp -all -indices -inline {pin\("[^"]+"\)} $text] {
+        lassign $start from to
+        set pin [string range $text [expr {$from + 5}] [expr {$to - 2}]]
+        set end [string first "pin(" $text [expr {$to + 1}]]
+        set block [string range $text $to [expr {$end < 0 ? "end" : $end - 1}]]
+        foreach {whole clock type constraints} [regexp -all -indices -inline $group $block] {
+            set part [string range $block {*}$constraints]
+            foreach {whole edge value} [regexp -all -indices -inline {(rise|fall)_constraint\(scalar\) \{\s*values\("([^"]+)"\)} $part] {
+                set offset [expr {$to + [lindex $constraints 0]}]
+                dict set values [list $pin [string range $block {*}$clock] [string range $block {*}$type] [string range $part {*}$edge]] \
+                    [lmap index $value {expr {$index + $offset}}]
+            }
+        }
+    }
+    return $values
+}
+
 # ---------------------------------------------------------------
 # Database, Liberty and parasitics
 # ---------------------------------------------------------------
@@ -207,6 +229,30 @@ if {$part in {model min}} {
     set text [read $handle]
     close $handle
     file delete $library.raw
+
+    # The least capacitances also shorten the clock to the registers behind
+    # the inputs and made the hold values up to 0.046 ns too small, so every
+    # setup and hold value comes from the model of this corner
+    if {$part eq "min"} {
+        set handle [open $views/${design}_$corner_name.lib]
+        set latest_text [read $handle]
+        close $handle
+        set latest [check_values $latest_text]
+        set earliest [check_values $text]
+        if {[lsort [dict keys $earliest]] ne [lsort [dict keys $latest]]} {
+            error "views: the earliest-arc model and ${design}_$corner_name.lib differ in their setup and hold arcs"
+        }
+        set edits {}
+        dict for {key spot} $earliest {
+            lappend edits [list {*}$spot [string range $latest_text {*}[dict get $latest $key]]]
+        }
+        foreach edit [lsort -integer -decreasing -index 0 $edits] {
+            lassign $edit from to value
+            set text [string replace $text $from $to $value]
+        }
+        puts "views: [llength $edits] setup and hold values taken from ${design}_$corner_name.lib"
+    }
+
     set handle [open $library w]
     if {$part eq "min"} {
         puts $handle "/* [file tail $library]  Earliest arcs of $design, $corner_name corner, mode func, for hold */"

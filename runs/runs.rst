@@ -275,11 +275,30 @@ Figures with a dash were not measured in that run.
      - 0
      - 0
      - 1.977 (66%)
+   * - ``cts5``
+     - c41c43a (RTL of 527b42d, memory test)
+     - global route
+     - +0.276 / +0.166 (placement); -0.512 setup (global route)
+     - -2.33 (global route)
+     - +0.048 fast (global route)
+     - 0
+     - --
+     - 1.975 (66%)
+   * - ``cts6``
+     - e684b6f (RTL of 527b42d)
+     - global route
+     - +0.276 / +0.166 (placement); -0.519 setup (global route)
+     - -2.58 (global route)
+     - +0.048 fast (global route)
+     - 0
+     - --
+     - 1.976 (66%)
 
 Records of the runs follow in ``place1.rst``, ``cts3.rst``,
 ``place5.rst`` to ``place14.rst``, ``cts4.rst``, ``route1.rst``, ``full1.rst``,
 ``full2.rst``, ``route2.rst``, ``full3.rst``, ``place15.rst``,
 ``place16.rst``, ``full4.rst``, ``full5.rst``, ``full6.rst``, ``eco6.rst``,
-``full7.rst``, ``full8.rst``, ``full9.rst`` and ``closure.rst``. For the full runs the DRC column counts
+``full7.rst``, ``full8.rst``, ``full9.rst``, ``closure.rst``, ``cts5.rst``
+and ``cts6.rst``. For the full runs the DRC column counts
 sign-off DRC markers. The cell area includes the seven SRAMs (0.600 mm2) unless
 stated, and the percentage is of the core.
