@@ -343,6 +343,36 @@ module nooksack_dll_tb;
   end
 
   // ---------------------------------------------------------------
+  // Memory test ports
+  // ---------------------------------------------------------------
+  // Link cycles from the rise of mbist_run to the rise of mbist_done, and
+  // the bound on a refusal or a release, synchronizer included
+  localparam int MBIST_CYCLES = 5129;
+  localparam int MBIST_ANSWER_CYCLES = 8;
+
+  int  mbist_low_cycles = 0;
+  bit  mbist_hold_check = 0;
+
+  // Idle outputs once mbist_run has been low for a while
+  always @(posedge lclk) begin
+    mbist_low_cycles = mbist_run ? 0 : mbist_low_cycles + 1;
+    if (cclk_armed && mbist_low_cycles > 16 && (mbist_done || mbist_fail != 0))
+      fail("mbist idle", $sformatf("mbist_done %0d, mbist_fail %02h with mbist_run low for %0d link cycles",
+           mbist_done, mbist_fail, mbist_low_cycles));
+  end
+
+  // While a test holds the lclk side, the cclk side sees it as in reset
+  always @(posedge cclk)
+    if (mbist_hold_check && cclk_bench_rst_n) begin
+      if (tl_tx_ready || tl_tx_room != 0)
+        fail("mbist hold", $sformatf("tl_tx_ready %0d, tl_tx_room %02h while the memory test holds the lclk side",
+             tl_tx_ready, tl_tx_room));
+      if (tl_dl_up || tl_vc_up != 0 || tl_rx_valid)
+        fail("mbist hold", $sformatf("tl_dl_up %0d, tl_vc_up %02b, tl_rx_valid %0d while the memory test holds the lclk side",
+             tl_dl_up, tl_vc_up, tl_rx_valid));
+    end
+
+  // ---------------------------------------------------------------
   // Helpers
   // ---------------------------------------------------------------
   task automatic lclk_wait(int cycles);
@@ -1032,12 +1062,103 @@ module nooksack_dll_tb;
   // ---------------------------------------------------------------
   // Back-to-back TLPs on alternating VCs with the phase table
   // ---------------------------------------------------------------
+  // R2: a table access that waits out its whole deferral takes the SRAM
+  // slot of the read-ahead, which may delay the grant of a following phase
+  // of weight 1. Each access starts 0 to 15 cclk cycles after a TLP ends at
+  // the link partner, reads and writes alike, so that the accesses reach
+  // the arbiter at every point of the two-cycle grant pattern. A write
+  // stores the value that the table already holds.
+  bit      table_reads_on = 0;
+  bit      aimed_on = 0;
+  bit      aimed_busy = 0;
+  realtime aimed_start [$];
+  realtime aimed_end [$];
+  int      aimed_offset [$];
+  int      aimed_entry [$];
+  int      aimed_longest = 0;
+
+  task automatic aimed_table_accesses();
+    int seen;
+    int count;
+    int offset;
+    int index;
+    count = 0;
+    while (aimed_on) begin
+      seen = u_partner.new_tlp_cycle.size();
+      while (aimed_on && u_partner.new_tlp_cycle.size() == seen)
+        cclk_wait(1);
+      if (!aimed_on)
+        break;
+      offset = (count / 2) % 16;
+      index = count * 37 % 256;
+      cclk_wait(offset);
+      if (!aimed_on)
+        break;
+      aimed_busy = 1;
+      aimed_start.push_back($realtime);
+      aimed_offset.push_back(offset);
+      aimed_entry.push_back(index);
+      if (count % 2)
+        u_ahb.expect_write(R_PHASE + 12'(4 * index), {23'h0, model().table_entry[index]}, "R2 deferral");
+      else
+        u_ahb.expect_read(R_PHASE + 12'(4 * index), {23'h0, model().table_entry[index]}, 32'hFFFF_FFFF, "R2 deferral");
+      aimed_end.push_back($realtime);
+      check(u_ahb.wait_cycles <= 16, "5.3 table",
+            $sformatf("table access in traffic took %0d wait cycles", u_ahb.wait_cycles));
+      if (u_ahb.wait_cycles > aimed_longest)
+        aimed_longest = u_ahb.wait_cycles;
+      aimed_busy = 0;
+      count++;
+    end
+  endtask
+
+  // Idle link cycles at each VC change between new TLPs first to last - 1,
+  // leaving out the ramp at both ends; each one is reported with the table
+  // access that came last before it
+  function automatic int deferral_idle(int first, int last);
+    int worst;
+    int pairs;
+    int idle;
+    int access;
+    worst = 0;
+    pairs = 0;
+    for (int i = first + 20; i + 10 < last; i++)
+      if (u_partner.new_tlp_vc[i] != u_partner.new_tlp_vc[i - 1]) begin
+        pairs++;
+        idle = int'(u_partner.new_tlp_idle_start[i] - u_partner.new_tlp_idle_end[i - 1]);
+        if (idle > worst)
+          worst = idle;
+        if (idle > 0) begin
+          access = -1;
+          foreach (aimed_start[a])
+            if (aimed_start[a] < u_partner.new_tlp_start_time[i])
+              access = a;
+          if (access < 0)
+            fail("R2 deferral", $sformatf("%0d idle link cycles before TLP %04h on VC%0d at link cycle %0d, no table access before it",
+                 idle, u_partner.new_tlp_id[i], u_partner.new_tlp_vc[i], u_partner.new_tlp_cycle[i]));
+          else
+            fail("R2 deferral", $sformatf("%0d idle link cycles before TLP %04h on VC%0d at link cycle %0d (%0t); last table %s of PHASE[%0d] started %0d cclk cycles after a TLP end, from %0t to %0t",
+                 idle, u_partner.new_tlp_id[i], u_partner.new_tlp_vc[i], u_partner.new_tlp_cycle[i],
+                 u_partner.new_tlp_start_time[i], access % 2 ? "write" : "read", aimed_entry[access],
+                 aimed_offset[access], aimed_start[access], aimed_end[access]));
+        end
+      end
+    note($sformatf("%0d VC changes measured with %0d table accesses aimed at them, longest %0d wait cycles, worst %0d idle link cycles",
+         pairs, aimed_start.size(), aimed_longest, worst));
+    check(pairs > 1000, "R2 deferral", $sformatf("only %0d VC changes", pairs));
+    check(aimed_start.size() > 150, "R2 deferral", $sformatf("only %0d table accesses", aimed_start.size()));
+    return worst;
+  endfunction
+
   task automatic test_vcswitch();
     int worst;
     int pairs;
     int weight;
     int table_reads;
     int longest_read;
+    int r2_first;
+    int r2_last;
+    int r2_worst;
     logic [8:0] entry;
     logic [31:0] value;
     bring_up();
@@ -1060,8 +1181,9 @@ module nooksack_dll_tb;
     // and are deferred
     table_reads = 0;
     longest_read = 0;
+    table_reads_on = 1;
     fork
-      while (!quiet()) begin
+      while (table_reads_on && !quiet()) begin
         cclk_wait($urandom_range(12, 1));
         u_ahb.expect_read(R_PHASE + 12'(4 * (table_reads * 17 % 256)), {23'h0, model().table_entry[table_reads * 17 % 256]},
                           32'hFFFF_FFFF, "phase table");
@@ -1073,6 +1195,7 @@ module nooksack_dll_tb;
       end
     join_none
     wait_quiet(6000, "vcswitch");
+    table_reads_on = 0;
 
     worst = 0;
     pairs = 0;
@@ -1084,9 +1207,23 @@ module nooksack_dll_tb;
       end
     note($sformatf("%0d VC changes measured, %0d table grants checked, %0d table reads in traffic, longest %0d wait cycles",
          pairs, model().table_grants, table_reads, longest_read));
-    $display("FIGURE vc_switch_idle_cycles %0d", worst);
     check(worst == 0, "R2 back to back", $sformatf("%0d idle link cycles between TLPs on different VCs", worst));
     check(pairs > 100, "R2 back to back", $sformatf("only %0d VC changes", pairs));
+
+    // Table accesses that end their deferral at VC changes
+    aimed_on = 1;
+    fork
+      aimed_table_accesses();
+    join_none
+    r2_first = u_partner.new_tlp_cycle.size();
+    for (int i = 0; i < 2000; i++)
+      send_tx(K_MWR, i % 2, 1);
+    wait_quiet(12000, "R2 deferral");
+    r2_last = u_partner.new_tlp_cycle.size();
+    r2_worst = deferral_idle(r2_first, r2_last);
+    if (r2_worst > worst)
+      worst = r2_worst;
+    $display("FIGURE vc_switch_idle_cycles %0d", worst);
 
     // Naks cancel grants in flight; the table order must survive
     for (int i = 0; i < 120; i++)
@@ -1096,6 +1233,8 @@ module nooksack_dll_tb;
       u_partner.drop_dut_tlps = 1;
     end
     wait_quiet(4000, "vcswitch nak");
+    aimed_on = 0;
+    wait (!aimed_busy);
     read_reg(R_REPLAYS, value);
     check(value >= 3, "R2 cancel", $sformatf("REPLAY_COUNT %0d after four Naks", value));
 
@@ -1918,6 +2057,317 @@ module nooksack_dll_tb;
     u_tl_rx.release_held();
     wait_quiet(8000, "resets");
     wait_credits_back(3000, "credit return");
+    test_mbist();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Memory test at the ports, after the resets
+  // ---------------------------------------------------------------
+  // mbist_run changes at a random point of an lclk cycle, away from the edge
+  task automatic mbist_set(bit value);
+    @(posedge lclk);
+    #(0.5 + $urandom_range(700, 0) / 100.0);
+    mbist_run = value;
+  endtask
+
+  // Counts rising lclk edges up to the one after which mbist_done equals value
+  task automatic mbist_wait(bit value, int limit, output int cycles);
+    cycles = 0;
+    while (cycles < limit) begin
+      @(posedge lclk);
+      cycles++;
+      @(negedge lclk);
+      if (mbist_done == value)
+        break;
+    end
+  endtask
+
+  // mbist_run falls, and mbist_done and every fail bit clear together
+  task automatic mbist_release(string label);
+    int cycles;
+    mbist_set(0);
+    mbist_wait(0, 40, cycles);
+    check(!mbist_done && cycles <= MBIST_ANSWER_CYCLES, label,
+          $sformatf("mbist_done %0d %0d link cycles after mbist_run fell", mbist_done, cycles));
+    check(mbist_fail == 0, label, $sformatf("mbist_fail %02h as mbist_done fell", mbist_fail));
+  endtask
+
+  // The results stay until mbist_run falls
+  task automatic mbist_hold(string label, logic [6:0] fail_bits, int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      @(negedge lclk);
+      if (!mbist_done || mbist_fail != fail_bits) begin
+        fail(label, $sformatf("mbist_done %0d, mbist_fail %02h %0d link cycles after mbist_done rose with %02h",
+             mbist_done, mbist_fail, i + 1, fail_bits));
+        break;
+      end
+    end
+  endtask
+
+  // A request that the block must refuse: mbist_done at once with all
+  // seven fail bits set
+  task automatic mbist_refused(string label, int hold_cycles);
+    int cycles;
+    mbist_set(1);
+    mbist_wait(1, 40, cycles);
+    check(mbist_done && cycles <= MBIST_ANSWER_CYCLES, label,
+          $sformatf("refused request: mbist_done %0d after %0d link cycles", mbist_done, cycles));
+    check(mbist_fail == 7'h7F, label, $sformatf("refused request gives mbist_fail %02h, 7F expected", mbist_fail));
+    note($sformatf("%s: refused in %0d link cycles", label, cycles));
+    mbist_hold(label, 7'h7F, hold_cycles);
+    mbist_release(label);
+  endtask
+
+  // A test on good memories ends exactly MBIST_CYCLES after the request
+  task automatic mbist_pass(string label, output int cycles);
+    mbist_set(1);
+    mbist_wait(1, MBIST_CYCLES + 200, cycles);
+    check(mbist_done, label, $sformatf("no mbist_done %0d link cycles after mbist_run rose", cycles));
+    check(cycles >= MBIST_CYCLES - 1 && cycles <= MBIST_CYCLES + 1, label,
+          $sformatf("mbist_done %0d link cycles after mbist_run rose, %0d expected", cycles, MBIST_CYCLES));
+    check(mbist_fail == 0, label, $sformatf("mbist_fail %02h on good memories", mbist_fail));
+    mbist_hold(label, 7'h00, 40);
+  endtask
+
+  // pipe_phy_link_up falls and stays low, with no traffic left
+  task automatic mbist_link_down(string label);
+    wait_quiet(6000, label);
+    u_tl_tx.ready_check = 0;
+    room_check = 0;
+    u_partner.monitor_enable = 0;
+    u_partner.set_link(0);
+    u_partner.stop();
+    model().link_reset();
+    lclk_wait(20);
+    check(!tl_dl_up && tl_vc_up == 0, label, "tl_dl_up or tl_vc_up still high 20 link cycles after the link fell");
+  endtask
+
+  task automatic mbist_link_up(string label);
+    u_partner.monitor_enable = 1;
+    u_partner.set_link(1);
+    u_partner.start();
+    wait_link_up(6000, label);
+    u_tl_tx.ready_check = 1;
+    room_check = 1;
+  endtask
+
+  // cclk reset with the link down, so nothing is staged or in flight
+  task automatic mbist_cclk_reset();
+    wait (!u_ahb.busy);
+    u_tl_tx.ready_check = 0;
+    cclk_rst_n = 0;
+    model().cclk_reset();
+    model().cclk_drained();
+    model().rx_loss_closed();
+  endtask
+
+  task automatic mbist_cclk_release();
+    @(negedge cclk);
+    cclk_rst_n = 1;
+    cclk_wait(3);
+    configure_link();
+  endtask
+
+  // Traffic both ways, the first TLP to the link partner lost once so that
+  // the replay buffer is read
+  task automatic mbist_traffic(string label);
+    u_partner.drop_dut_tlps = 1;
+    random_tx(20);
+    random_rx(20);
+    wait_quiet(6000, label);
+    wait_credits_back(3000, label);
+  endtask
+
+  // With the lclk side running, table and register accesses behave as
+  // without a request
+  task automatic mbist_ahb_untouched(string label, int entry);
+    logic [8:0] value;
+    value = 9'($urandom);
+    u_ahb.expect_read(R_STATUS, 32'h0, 32'h10, label);
+    u_ahb.expect_write(R_PHASE + 12'(4 * entry), {23'h0, value}, label);
+    check(u_ahb.wait_cycles <= 16, label, $sformatf("table write took %0d wait cycles", u_ahb.wait_cycles));
+    u_ahb.expect_read(R_PHASE + 12'(4 * entry), {23'h0, value}, 32'hFFFF_FFFF, label);
+    check(u_ahb.wait_cycles <= 16, label, $sformatf("table read took %0d wait cycles", u_ahb.wait_cycles));
+    u_ahb.expect_read(R_ID, 32'h4E4B_0100, 32'hFFFF_FFFF, label);
+  endtask
+
+  // The last write of March C- is the checkerboard of background 0, so
+  // entry a holds bit b = b[0] ^ a[0]
+  task automatic mbist_table_contents(string label);
+    logic [31:0] value;
+    logic [8:0]  expected;
+    for (int a = 0; a < 256; a++) begin
+      expected = a[0] ? 9'h155 : 9'h0AA;
+      u_ahb.read(R_PHASE + 12'(4 * a), value);
+      check(!u_ahb.error && value == {23'h0, expected}, label,
+            $sformatf("PHASE[%0d] reads %08h%s after the test, %03h expected", a, value,
+            u_ahb.error ? " with ERROR" : "", expected));
+    end
+  endtask
+
+  // Table programmed again and in use, on alternating VCs
+  task automatic mbist_table_traffic(string label);
+    logic [8:0] entry;
+    for (int i = 0; i < 256; i++) begin
+      entry = {1'(i % 2), 8'((i % 5 == 2) ? 2 : 1)};
+      u_ahb.expect_write(R_PHASE + 12'(4 * i), {23'h0, entry}, label);
+      model().table_entry[i] = entry;
+    end
+    for (int i = 0; i < 256; i += 51)
+      u_ahb.expect_read(R_PHASE + 12'(4 * i), {23'h0, model().table_entry[i]}, 32'hFFFF_FFFF, label);
+    u_ahb.expect_write(R_CONTROL, 32'h5, "ahb config");
+    model().table_check = 1;
+    mbist_link_up(label);
+    u_partner.drop_dut_tlps = 1;
+    for (int i = 0; i < 80; i++)
+      send_tx(K_MWR, i % 2, 1);
+    random_rx(10);
+    wait_quiet(6000, label);
+    u_ahb.expect_write(R_CONTROL, 32'h1, "ahb config");
+    lclk_wait(10);
+    model().table_check = 0;
+    wait_credits_back(3000, label);
+  endtask
+
+  task automatic test_mbist();
+    int cycles;
+    int elapsed;
+    int initfc_before;
+
+    // Refused with the link up, while traffic and AHB accesses go on
+    initfc_before = u_partner.dut_initfc1_time.size();
+    random_tx(30);
+    random_rx(30);
+    lclk_wait($urandom_range(60, 10));
+    fork
+      mbist_refused("mbist refused link up", 400);
+      mbist_ahb_untouched("mbist refused link up", 5);
+    join
+    check(tl_dl_up && u_partner.dut_initfc1_time.size() == initfc_before, "mbist refused link up",
+          "the data link restarted after a refused request");
+    wait_quiet(6000, "mbist refused link up");
+    wait_credits_back(3000, "mbist refused link up");
+
+    // Refused with the link down and cclk out of reset
+    mbist_link_down("mbist refused cclk");
+    fork
+      mbist_refused("mbist refused cclk", 100);
+      mbist_ahb_untouched("mbist refused cclk", 6);
+    join
+
+    // Infinite credits from the link partner from its next start on, so
+    // that the table order is checked on every grant
+    u_partner.adv_header_init = '{0, 0, 0, 0, 0, 0};
+    u_partner.adv_data_init   = '{0, 0, 0, 0, 0, 0};
+
+    // Refused with cclk in reset and the link up
+    mbist_cclk_reset();
+    u_partner.set_link(1);
+    lclk_wait(40);
+    mbist_refused("mbist refused phy", 100);
+    u_partner.set_link(0);
+    lclk_wait(40);
+
+    // Test with cclk in reset and the link down, then the table read back
+    // and programmed again
+    mbist_pass("mbist test", cycles);
+    $display("FIGURE mbist_cycles %0d", cycles);
+    mbist_release("mbist test");
+    mbist_cclk_release();
+    mbist_table_contents("mbist table data");
+    mbist_table_traffic("mbist table traffic");
+    mbist_traffic("mbist after test");
+
+    // mbist_run falls during the test: mbist_done never rises
+    mbist_link_down("mbist stopped");
+    mbist_cclk_reset();
+    elapsed = $urandom_range(MBIST_CYCLES - 100, 20);
+    mbist_set(1);
+    lclk_wait(elapsed);
+    note($sformatf("mbist_run falls %0d link cycles into the test", elapsed));
+    mbist_set(0);
+    fork
+      for (int i = elapsed; i < MBIST_CYCLES + 40; i++) begin
+        @(negedge lclk);
+        if (mbist_done) begin
+          fail("mbist stopped", $sformatf("mbist_done rose %0d link cycles into a test stopped at %0d", i, elapsed));
+          break;
+        end
+      end
+      begin
+        mbist_cclk_release();
+        mbist_link_up("mbist stopped");
+        mbist_traffic("mbist stopped");
+      end
+    join
+
+    // lclk reset during the test with mbist_run held: the controller
+    // clears at once and starts a whole test again
+    mbist_link_down("mbist lclk reset");
+    mbist_cclk_reset();
+    elapsed = $urandom_range(MBIST_CYCLES - 100, 20);
+    mbist_set(1);
+    lclk_wait(elapsed);
+    #($urandom_range(70, 5) / 10.0);
+    lclk_rst_n = 0;
+    #1;
+    check(!mbist_done && mbist_fail == 0, "mbist lclk reset",
+          $sformatf("mbist_done %0d, mbist_fail %02h in the lclk reset", mbist_done, mbist_fail));
+    #63;
+    release_lclk_reset();
+    mbist_wait(1, MBIST_CYCLES + 200, cycles);
+    note($sformatf("lclk reset %0d link cycles into the test, next mbist_done %0d link cycles after its release",
+         elapsed, cycles));
+    check(mbist_done && cycles >= MBIST_CYCLES - 1 && cycles <= MBIST_CYCLES + 4, "mbist lclk reset",
+          $sformatf("mbist_done %0d link cycles after the lclk reset ended, %0d to %0d expected", cycles, MBIST_CYCLES - 1,
+          MBIST_CYCLES + 4));
+    check(mbist_fail == 0, "mbist lclk reset", $sformatf("mbist_fail %02h on good memories", mbist_fail));
+    mbist_release("mbist lclk reset");
+    mbist_cclk_release();
+    mbist_link_up("mbist lclk reset");
+    mbist_traffic("mbist lclk reset");
+
+    // cclk leaves reset and the link comes up during the test: the cclk
+    // side takes no transfer and the link stays down until mbist_run falls
+    mbist_link_down("mbist hold");
+    mbist_cclk_reset();
+    fork
+      mbist_pass("mbist hold", cycles);
+      begin
+        lclk_wait($urandom_range(1500, 300));
+        @(negedge cclk);
+        cclk_rst_n = 1;
+        mbist_hold_check = 1;
+        cclk_wait(3);
+        configure_link();
+        u_ahb.expect_read(R_STATUS, 32'h10, 32'h10, "mbist hold");
+        u_ahb.transfer(R_PHASE + 12'h20, 0, 32'h0);
+        check(u_ahb.error && u_ahb.wait_cycles <= 2, "mbist hold",
+              $sformatf("table read in the test: %s after %0d wait cycles", u_ahb.error ? "ERROR" : "OKAY", u_ahb.wait_cycles));
+        u_ahb.transfer(R_PHASE + 12'h24, 1, 32'h0_0101);
+        check(u_ahb.error && u_ahb.wait_cycles <= 2, "mbist hold",
+              $sformatf("table write in the test: %s after %0d wait cycles", u_ahb.error ? "ERROR" : "OKAY", u_ahb.wait_cycles));
+        random_tx(12);
+        random_rx(12);
+        initfc_before = u_partner.dut_initfc1_time.size();
+        lclk_wait(200);
+        u_partner.monitor_enable = 1;
+        u_partner.set_link(1);
+        u_partner.start();
+        lclk_wait(800);
+      end
+    join
+    check(u_partner.dut_initfc1_time.size() == initfc_before, "mbist hold",
+          $sformatf("%0d InitFC1 DLLPs from the block while the test holds it",
+          u_partner.dut_initfc1_time.size() - initfc_before));
+    check(u_tl_tx.backlog_total() == 12, "mbist hold",
+          $sformatf("%0d of 12 TLPs accepted on tl_tx during the test", 12 - u_tl_tx.backlog_total()));
+    mbist_release("mbist hold");
+    mbist_hold_check = 0;
+    wait_link_up(6000, "mbist hold");
+    u_tl_tx.ready_check = 1;
+    room_check = 1;
+    mbist_traffic("mbist hold");
   endtask
 
   // ---------------------------------------------------------------
