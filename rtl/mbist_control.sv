@@ -173,6 +173,8 @@ module mbist_control (
   logic       next_downward;
   logic       element_end;
   logic       address_end;
+  logic       last_address;
+  logic [7:0] address_step;
   logic       op_write;
   logic       op_read;
   logic       op_value;
@@ -180,9 +182,9 @@ module mbist_control (
 
   assign issue         = (state == MARCH) & run_synced;
   assign paired        = (element != 3'd0) & (element != 3'(LAST_ELEMENT));
-  assign downward      = (element == 3'd3) | (element == 3'd4);
   assign next_downward = (element == 3'd2) | (element == 3'd3);
-  assign address_end   = downward ? (address == 8'd0) : (address == 8'd255);
+  assign address_step  = {{7{downward}}, 1'b1};
+  assign address_end   = last_address;
   assign element_end   = address_end & (second | ~paired);
   assign march_last    = background & (element == 3'(LAST_ELEMENT)) & address_end;
 
@@ -191,22 +193,30 @@ module mbist_control (
   assign op_value = paired & (second ^ ~element[0]);
   assign op_data  = {op_value ^ (background & ~address[0]), op_value ^ (background & address[0])};
 
+  // The direction and the end of an element are registered one step ahead,
+  // so the address path holds one 8-bit increment and no decoding
   always_ff @(posedge test_clock or negedge rst_n) begin
     if (!rst_n) begin
-      background <= 1'b0;
-      element    <= 3'd0;
-      second     <= 1'b0;
-      address    <= 8'd0;
+      background   <= 1'b0;
+      element      <= 3'd0;
+      second       <= 1'b0;
+      address      <= 8'd0;
+      downward     <= 1'b0;
+      last_address <= 1'b0;
     end else if (!issue) begin
-      background <= 1'b0;
-      element    <= 3'd0;
-      second     <= 1'b0;
-      address    <= 8'd0;
+      background   <= 1'b0;
+      element      <= 3'd0;
+      second       <= 1'b0;
+      address      <= 8'd0;
+      downward     <= 1'b0;
+      last_address <= 1'b0;
     end else if (paired && !second) begin
       second <= 1'b1;
     end else if (element_end) begin
-      second  <= 1'b0;
-      address <= {8{next_downward}};
+      second       <= 1'b0;
+      address      <= {8{next_downward}};
+      downward     <= next_downward;
+      last_address <= 1'b0;
       if (element == 3'(LAST_ELEMENT)) begin
         element    <= 3'd0;
         background <= ~background;
@@ -214,8 +224,9 @@ module mbist_control (
         element <= element + 3'd1;
       end
     end else begin
-      second  <= 1'b0;
-      address <= downward ? address - 8'd1 : address + 8'd1;
+      second       <= 1'b0;
+      address      <= address + address_step;
+      last_address <= downward ? (address == 8'd1) : (address == 8'd254);
     end
   end
 
