@@ -428,7 +428,8 @@ sized its core from its own synthesis at 52% starting utilization, with a
 outline. The floorplan stage reports the starting utilization, the cell and
 SRAM area after the ABC buffers are removed over the core area, and the
 floorplan rules hold it to 50 to 54% (section 12.2). The figures of release
-1.0 (run full4) and of the memory test (run cts6) follow, taken from
+1.0 (run full4) and of the memory test (run cts7, RTL of commit b05e1a9)
+follow, taken from
 ``reports/synth_area.txt`` and ``reports/floorplan.txt``.
 
 .. list-table::
@@ -436,13 +437,13 @@ floorplan rules hold it to 50 to 54% (section 12.2). The figures of release
 
    * - Quantity
      - full4
-     - cts6
+     - cts7
    * - Synthesized cells
      - 110,764, of which 57,109 ABC buffers and 11,095 flip-flops
-     - 111,467, of which 57,482 ABC buffers and 11,157 flip-flops
+     - 111,010, of which 57,243 ABC buffers and 11,187 flip-flops
    * - Standard cells after the ABC buffers are removed
      - 53,637 cells, 952,096 um2
-     - 53,974 cells, 956,341 um2
+     - 53,758 cells, 956,085 um2
    * - SRAM area
      - 599,555 um2
      - 599,555 um2
@@ -456,7 +457,7 @@ floorplan rules hold it to 50 to 54% (section 12.2). The figures of release
      - 52.0%
      - 52.2%
 
-The memory test adds 337 cells and 62 flip-flops, so the outline holds it
+The memory test adds 121 cells and 92 flip-flops, so the outline holds it
 with room to spare. The measured outline and utilization of the routed
 design are given in the specification (section 9).
 

@@ -4,9 +4,9 @@ Run cts6: memory test to global route
 
 Run cts6 took the same RTL and synthesis as run cts5 with the flow of
 commit e684b6f, which buffers ``test_mode``, from placement to global route
-on 8 threads. It is the first run of release 1.1 that the flow judges ready
-for a full run. Release 1.0 is run full9, whose placement and clock tree
-are those of run full4.
+on 8 threads. On this RTL the flow reached global route in the state of
+release 1.0, which is run full9, whose placement and clock tree are those
+of run full4. The RTL of commit b05e1a9 followed in run cts7.
 
 ===================================  =====================  =====================  =====================
 Figure                               full9                  cts5                   cts6

@@ -293,12 +293,21 @@ Figures with a dash were not measured in that run.
      - 0
      - --
      - 1.976 (66%)
+   * - ``cts7``
+     - 95da7bc (RTL of b05e1a9, rows kept apart)
+     - global route
+     - +0.523 / +0.283 (placement); -2.921 setup (global route)
+     - -10.95 (global route)
+     - -0.144 fast (global route)
+     - 0
+     - --
+     - 1.988 (67%)
 
 Records of the runs follow in ``place1.rst``, ``cts3.rst``,
 ``place5.rst`` to ``place14.rst``, ``cts4.rst``, ``route1.rst``, ``full1.rst``,
 ``full2.rst``, ``route2.rst``, ``full3.rst``, ``place15.rst``,
 ``place16.rst``, ``full4.rst``, ``full5.rst``, ``full6.rst``, ``eco6.rst``,
-``full7.rst``, ``full8.rst``, ``full9.rst``, ``closure.rst``, ``cts5.rst``
-and ``cts6.rst``. For the full runs the DRC column counts
+``full7.rst``, ``full8.rst``, ``full9.rst``, ``closure.rst``, ``cts5.rst``,
+``cts6.rst`` and ``cts7.rst``. For the full runs the DRC column counts
 sign-off DRC markers. The cell area includes the seven SRAMs (0.600 mm2) unless
 stated, and the percentage is of the core.
