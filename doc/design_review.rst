@@ -357,8 +357,13 @@ mode changes and budgets, before its RTL was written.
      - the timing model has only the latest clock-to-output, so a chip that
        times PIPE hold from the fast model is optimistic by about 0.05 ns
      - serious
-     - FIX_F3
-     - ``[[rebuilt]]`` entries of the views
+     - ``make views`` writes a fast-corner model with the earliest arcs,
+       ``nooksack_dll_fast_min.lib``, in a session of its own; OpenSTA
+       cannot write both arcs into one model, so the slow and typical
+       corners keep the flat-timing instruction of the integration notes
+     - ``[[rebuilt]]`` entries of the views; on run full9's database the
+       earliest clock-to-output of the new model matched flat timing within
+       1 ps (flow document)
    * - F4
      - a clean ``make signoff`` takes about four hours on eight threads
      - lesser

@@ -406,10 +406,56 @@ Chain    Clock   Registers   Input             Output
 
 ``scan_out`` shows the last register of each chain in every mode. A shift
 simulation through all eight chains passed on the final netlist of run full9.
-The SRAMs' BIST ports are tied inactive inside their wrappers (``*_BIST_EN``,
-clock, enables, address and data to 0) and are not brought out, so the
-SRAMs cannot be tested by their BIST from the chip. Their delay pins
-``A_DLY`` and ``B_DLY`` are tied to 1, as the kit's datasheet asks.
+The SRAMs' delay pins ``A_DLY`` and ``B_DLY`` are tied to 1, as the kit's
+datasheet asks.
+
+6.1 Memory test
+---------------
+
+The seven SRAMs are tested by a built-in March C- test through the kit's own
+BIST ports, started from the ports ``mbist_run``, ``mbist_done`` and
+``mbist_fail[6:0]`` on the south edge. The interface specification (section
+8) gives the full behaviour. A test needs the block out of service, and the
+procedure below serves a tester and the chip alike.
+
+1. Hold ``cclk_rst_n`` low and keep the link down (``pipe_phy_link_up``
+   low). Keep lclk running with ``lclk_rst_n`` high, in ``func``, or hold
+   ``test_mode`` high with ``scan_en`` low to run the test on ``tclk``.
+2. Raise ``mbist_run`` and hold it high.
+3. Wait for ``mbist_done``, which rises after 5,129 clock cycles, or one
+   more when the synchronizer of ``mbist_run`` resolves late. That is
+   41.0 us on lclk at 125 MHz and 205.2 us on ``tclk`` at 25 MHz.
+4. Read ``mbist_fail`` while ``mbist_done`` is high.
+5. Drop ``mbist_run``. The link layer leaves its held reset, the result
+   clears, and the block behaves as after a release of ``lclk_rst_n``.
+6. Release ``cclk_rst_n``, program the phase table again and set its valid
+   bit before the link comes up, because the test leaves test data in it.
+
+The result is encoded as follows.
+
+============================================  =====================================
+``mbist_done``, ``mbist_fail``                Meaning
+============================================  =====================================
+1, ``7'h00``, after 5,129 cycles              every macro passed
+1, any bit set, after 5,129 cycles            the macros whose bits are set failed
+                                              (bit 0 to 3 ``u_stage0`` to 3,
+                                              bit 4 and 5 ``u_replay0`` and 1,
+                                              bit 6 ``u_phase_table``)
+1, ``7'h7F``, within four cycles              the request was refused: ``cclk_rst_n``
+                                              was high or the link was up
+0                                             the test is running, or ``mbist_run``
+                                              is low
+============================================  =====================================
+
+The test finds stuck-at, transition and address-decoder faults, coupling
+between the words of a bit line, and coupling between neighbouring bits of a
+word. Bits 15:9 of the phase table carry nothing and are not compared. A fall
+of ``mbist_run`` during a test stops it without a result, and an
+``lclk_rst_n`` assertion ends it. ``mbist_run`` is asynchronous to every
+clock. ``mbist_done`` and ``mbist_fail`` come from lclk registers that are
+stable from the rise of ``mbist_done`` until ``mbist_run`` falls, so the chip
+samples ``mbist_done`` through a synchronizer of its own and reads
+``mbist_fail`` after it.
 
 7. Checks left to the chip
 ==========================
@@ -446,6 +492,11 @@ level.
   its outputs drive, or check the chip's GDS with a deck that counts them.
 * Modes. ``test_mode`` and ``scan_en`` must be static in ``func``, and the
   resets must meet their minimum lengths.
+* Memory test. The chip must hold ``cclk_rst_n`` low and the link down
+  while it raises ``mbist_run``, sample ``mbist_done`` through a
+  synchronizer, and program the phase table again after a test. The models
+  time the ``mbist_`` ports only by the 8 ns bounds of the constraints, since
+  the input is asynchronous and the outputs are static while they are read.
 * Test modes. The timing models cover ``func`` only. ``shift`` and
   ``capture`` are timed from the netlist, the SPEF and the written
   constraints.

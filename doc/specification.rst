@@ -553,9 +553,11 @@ The SRAMs stand in four rows, oriented so that every pin edge faces a logic
 band. A vertical spine 180 um wide on the core's centre line is kept free of
 SRAMs and band logic. It carries the sample bus from its pins on the north
 edge to those on the south edge, with the two register stages as arrays at
-its ends and the three clock muxes at its centre. The core is sized from the
-synthesized netlist as (standard-cell area + SRAM area) / 0.52 in a 3:2
-rectangle (implementation flow, section 3.1). Signals route on Metal1 to
+its ends and the three clock muxes at its centre. The outline is that of release 1.0 and is given to the flow as numbers
+(section 9.1). Release 1.0 sized it from its synthesized netlist as
+(standard-cell area + SRAM area) / 0.52 in a 3:2 rectangle, and the netlist
+of release 1.1 starts at 52.2% of that core (run full10), inside the 50 to 54%
+that the floorplan rules accept. Signals route on Metal1 to
 Metal5, the supply pins are TopMetal1 straps, and TopMetal2 is left to the
 chip.
 
@@ -724,35 +726,35 @@ because run full6 met hold in every mode and corner.
 10. Size
 ========
 
-The requirements estimate about 32,000 cells. The synthesis of run full6 (RTL
-of commit 7a3f91c) gives 53,635 cells without ABC buffers, delay cells and
-ties, which is the count of the sign-off size check, with 11,095 flip-flops
-and 952,292 um2 of standard cells. That is 21,635 cells or 68% above the
-estimate.
+The requirements estimate about 32,000 cells. The synthesis of run full10 (RTL
+of commit 3e416b6) gives 54,027 cells without ABC buffers and ties in its
+report, with 11,189 flip-flops and 958,854 um2 of standard cells. That is
+22,027 cells or 69% above the estimate. Release 1.0 had 53,635 cells by the
+sign-off size check, and the memory test adds about 400.
 
 The flow's netlist is flat, and only registers keep the name of their unit,
 so the split by unit comes from a hierarchical synthesis of the same RTL with
 the steps and settings of the flow (``flow/synth_units.tcl``). It gives
-57,288 cells and 11,280 flip-flops, 6.8% more cells and 185 more flip-flops
-than the flat netlist, because no logic is shared, and no constant or unused
-output is removed, across a unit boundary. The figures of the following table
-were printed by ``flow/unit_size.py`` from that netlist (``make unit-size``),
-with the RTL and settings of run full6. The last column was added by hand.
-Cells exclude buffers, delay cells, ties and the SRAMs, and areas are at the
-slow corner.
+58,011 cells and 11,374 flip-flops, more than the flat netlist, because no
+logic is shared, and no constant or unused output is removed, across a unit
+boundary. The figures of the following table were printed by
+``flow/unit_size.py`` from that netlist (``make unit-size``), with the RTL of
+commit 3e416b6 and the settings of run full10. The last column was added by
+hand. Cells exclude buffers, delay cells, ties and the SRAMs, and areas are at
+the slow corner.
 
 ======================  ======  ==========  ==========  ================================================
 Unit (instances)        Cells   Flip-flops  Area (um2)  Main content
 ======================  ======  ==========  ==========  ================================================
 ``tx_mux``              9,514   1,619       147,200     seven stored beats and the lane-0 packing
                                                         multiplexers
-``rx_credit``           6,719   940         97,493      six 20-bit accounts per queue for six queues,
+``rx_credit``           6,715   940         97,157      six 20-bit accounts per queue for six queues,
                                                         their adders and UpdateFC comparisons
 ``rx_tlp_check``        6,231   760         93,739      LCRC-32 over 128 bits for every end position,
                                                         sequence checks, realignment queue
 ``tx_desc_fifo`` (6)    5,532   1,662       119,145     eight 29-bit descriptors per queue in
                                                         flip-flops, Gray pointers
-``replay_buffer``       4,370   780         70,434      32 descriptors in flip-flops, Ack purge,
+``replay_buffer``       4,379   780         70,450      32 descriptors in flip-flops, Ack purge,
                                                         replay control
 ``tx_credit``           4,028   427         52,801      limits, consumed and reserved credits with the
                                                         saved values of two uncommitted grants
@@ -761,40 +763,42 @@ Unit (instances)        Cells   Flip-flops  Area (um2)  Main content
 ``rx_fifo``             2,434   1,088       66,585      eight entries in flip-flops
 ``rx_align``            2,296   730         49,239      PIPE input register, symbol classes,
                                                         realignment
-``credit_return``       1,826   283         27,205      returned credits added up per queue
-``ahb_regs``            1,695   361         29,743      registers, read multiplexer, table window
+``credit_return``       1,827   283         26,909      returned credits added up per queue
+``ahb_regs``            1,688   361         29,609      registers, read multiplexer, table window
 ``rx_dllp``             973     103         14,083      CRC-16 of two DLLPs a beat
 ``rx_egress``           938     288         19,416      receive stream output
-``tx_arbiter``          842     118         12,162      credit check, table phase, grant
-``tx_fetch``            778     248         16,630      staging reads
+``tx_arbiter``          887     118         12,267      credit check, table phase, grant
+``tx_fetch``            784     248         16,670      staging reads
 ``tx_dllp``             734     24          7,561       DLLP build and CRC-16
+``mbist_control``       662     94          9,524       memory test sequencer, three row registers,
+                                                        compare
 ``tx_framer``           647     160         11,985      framing, replay writes
 ``sample_pipe``         544     544         26,650      two 272-bit register stages
 ``sync_2ff`` (7)        328     328         16,068      synchronizers of the top level
 ``dl_control``          225     31          3,130       link state, flow-control initialization
 ``reset_sync`` (3)      18      6           414         reset synchronizers
-``nooksack_dll``        10      3           212         receive error events
-``sram_1p_256x64`` (2)  8       0           73          SRAM wrapper
-``sram_1p_256x16``      4       0           36          SRAM wrapper
+``nooksack_dll``        12      3           230         receive error events, functional lclk reset
+``sram_1p_256x64`` (2)  14      0           112         SRAM wrapper
+``sram_1p_256x16``      7       0           56          SRAM wrapper
 ``clock_mux`` (3)       3       0           60          clock muxes
-Total                   57,288  11,280      985,117
+Total                   58,011  11,374      994,113
 ======================  ======  ==========  ==========  ================================================
 
-Three groups make up 79% of the cells. The first is storage in flip-flops:
+Three groups make up 78% of the cells. The first is storage in flip-flops:
 ``tx_mux``, ``tx_desc_fifo``, ``rx_fifo``, ``replay_buffer`` and
-``sample_pipe`` hold about 4,400 storage bits in registers and have 22,394
+``sample_pipe`` hold about 4,400 storage bits in registers and have 22,403
 cells with their enables and read multiplexers. The second is LCRC-32 over
 128-bit beats, computed once in ``tx_lcrc`` and once in ``rx_tlp_check``
 (10,079 cells). The third is credit accounting in ``rx_credit``,
-``tx_credit`` and ``credit_return`` (12,573 cells).
+``tx_credit`` and ``credit_return`` (12,570 cells).
 
 ``RX_FIFO_DEPTH`` is 8, the minimum that the pointer loop allows (section
 4.6). Each entry costs about 300 cells and 8,300 um2, so the accepted range of
 4 to 12 entries would move the count by about 1,200 cells either way. Depths
 below 8 are under the derived minimum.
 
-Flip-flops are a fifth of the cells but 56% of the standard-cell area
-(552,594 um2). The kit's flip-flops all have an asynchronous reset, so the
+Flip-flops are a fifth of the cells but 57% of the standard-cell area
+(548,136 um2 in run full10). The kit's flip-flops all have an asynchronous reset, so the
 storage registers without a functional reset use the same 49.0 um2 cell, and
 in the layout each gets a tie cell on its reset pin (2,600 in run full6, in
 neither count). Scan replacement (section 7) turns every flip-flop into
@@ -887,5 +891,5 @@ bits only with ``mbist_done``, as the interface specification states.
 11.4 Size
 ---------
 
-``mbist_control`` has 673 cells, 92 flip-flops and 9,485 um2 in the
+``mbist_control`` has 662 cells, 94 flip-flops and 9,524 um2 in the
 hierarchical synthesis of section 10, about 1% of the standard-cell area.
