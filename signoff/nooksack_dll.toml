@@ -169,3 +169,18 @@ built     = "build/nooksack_dll/views/nooksack_dll_*.sdc"
 [[rebuilt]]
 committed = "views/nooksack_dll_pins.txt"
 built     = "build/nooksack_dll/views/nooksack_dll_pins.txt"
+
+# ---------------------------------------------------------------
+# Memory test
+# ---------------------------------------------------------------
+# mbist_done exactly 5,129 link cycles after mbist_run rises on good memories
+[[goal]]
+figure = "bench_mbist_cycles"
+min = 5129
+max = 5129
+
+# A stuck read-data bit of both replay SRAMs, which the memory test of the
+# resets run reports
+[[fault]]
+patch = "tests/faults/replay_read_stuck.patch"
+fails = "bench:test=resets,seed=3"

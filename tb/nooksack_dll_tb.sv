@@ -2118,15 +2118,51 @@ module nooksack_dll_tb;
     mbist_release(label);
   endtask
 
+  // Waits for mbist_done like mbist_wait. The fail bits are sticky, so on
+  // good memories they stay low all through the test.
+  task automatic mbist_wait_clean(string label, int limit, output int cycles);
+    bit reported;
+    cycles = 0;
+    reported = 0;
+    while (cycles < limit) begin
+      @(posedge lclk);
+      cycles++;
+      @(negedge lclk);
+      if (mbist_done)
+        break;
+      if (mbist_fail != 0 && !reported) begin
+        fail(label, $sformatf("mbist_fail %02h %0d link cycles into a test on good memories", mbist_fail, cycles));
+        reported = 1;
+      end
+    end
+  endtask
+
   // A test on good memories ends exactly MBIST_CYCLES after the request
   task automatic mbist_pass(string label, output int cycles);
     mbist_set(1);
-    mbist_wait(1, MBIST_CYCLES + 200, cycles);
+    mbist_wait_clean(label, MBIST_CYCLES + 200, cycles);
     check(mbist_done, label, $sformatf("no mbist_done %0d link cycles after mbist_run rose", cycles));
     check(cycles >= MBIST_CYCLES - 1 && cycles <= MBIST_CYCLES + 1, label,
           $sformatf("mbist_done %0d link cycles after mbist_run rose, %0d expected", cycles, MBIST_CYCLES));
     check(mbist_fail == 0, label, $sformatf("mbist_fail %02h on good memories", mbist_fail));
     mbist_hold(label, 7'h00, 40);
+  endtask
+
+  // mbist_run falls between edges stop and stop + 1 of the test. The
+  // controller sees the fall two edges later, so from the test's third-last
+  // cycle on it may come too late to keep mbist_done low.
+  task automatic mbist_stop_at(string label, int stop);
+    mbist_set(1);
+    lclk_wait(stop - 1);
+    mbist_set(0);
+    for (int i = stop + 1; i <= MBIST_CYCLES + 40; i++) begin
+      @(negedge lclk);
+      if (mbist_done || mbist_fail != 0) begin
+        fail(label, $sformatf("mbist_done %0d, mbist_fail %02h %0d link cycles into a test stopped after cycle %0d",
+             mbist_done, mbist_fail, i, stop));
+        break;
+      end
+    end
   endtask
 
   // pipe_phy_link_up falls and stays low, with no traffic left
@@ -2233,6 +2269,7 @@ module nooksack_dll_tb;
     int cycles;
     int elapsed;
     int initfc_before;
+    int stops [3] = '{1, MBIST_CYCLES - 4, MBIST_CYCLES - 3};
 
     // Refused with the link up, while traffic and AHB accesses go on
     initfc_before = u_partner.dut_initfc1_time.size();
@@ -2278,9 +2315,14 @@ module nooksack_dll_tb;
     mbist_table_traffic("mbist table traffic");
     mbist_traffic("mbist after test");
 
-    // mbist_run falls during the test: mbist_done never rises
+    // mbist_run falls in the first cycle and in the last cycles that still
+    // count, then at a random point: mbist_done never rises
     mbist_link_down("mbist stopped");
     mbist_cclk_reset();
+    foreach (stops[i]) begin
+      mbist_stop_at("mbist stopped", stops[i]);
+      lclk_wait(20);
+    end
     elapsed = $urandom_range(MBIST_CYCLES - 100, 20);
     mbist_set(1);
     lclk_wait(elapsed);
@@ -2289,8 +2331,9 @@ module nooksack_dll_tb;
     fork
       for (int i = elapsed; i < MBIST_CYCLES + 40; i++) begin
         @(negedge lclk);
-        if (mbist_done) begin
-          fail("mbist stopped", $sformatf("mbist_done rose %0d link cycles into a test stopped at %0d", i, elapsed));
+        if (mbist_done || mbist_fail != 0) begin
+          fail("mbist stopped", $sformatf("mbist_done %0d, mbist_fail %02h %0d link cycles into a test stopped at %0d",
+               mbist_done, mbist_fail, i, elapsed));
           break;
         end
       end
@@ -2315,7 +2358,7 @@ module nooksack_dll_tb;
           $sformatf("mbist_done %0d, mbist_fail %02h in the lclk reset", mbist_done, mbist_fail));
     #63;
     release_lclk_reset();
-    mbist_wait(1, MBIST_CYCLES + 200, cycles);
+    mbist_wait_clean("mbist lclk reset", MBIST_CYCLES + 200, cycles);
     note($sformatf("lclk reset %0d link cycles into the test, next mbist_done %0d link cycles after its release",
          elapsed, cycles));
     check(mbist_done && cycles >= MBIST_CYCLES - 1 && cycles <= MBIST_CYCLES + 4, "mbist lclk reset",
@@ -2414,7 +2457,7 @@ module nooksack_dll_tb;
     end
     void'($urandom(seed));
     $timeformat(-9, 1, " ns", 12);
-    watchdog_ns = 400_000.0;
+    watchdog_ns = 600_000.0;
     fork
       begin
         #(watchdog_ns);
