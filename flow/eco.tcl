@@ -7,7 +7,13 @@ set_thread_count $common(threads)
 
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : $common(build)}]
 set reports $build/reports
-read_db $build/route.odb
+
+# A round reads a routed database with its extracted parasitics and writes
+# the next one. The second round repairs what the first one's placement and
+# incremental route cost, since both move wires that the first round timed.
+set round_from $::env(ECO_FROM)
+set round_to   $::env(ECO_TO)
+read_db $build/$round_from.odb
 set corner_names {slow fast}
 source flow/read_corners.tcl
 set fitted_estimates 1
@@ -27,7 +33,7 @@ set_dont_use [concat $synth(dont_use) $place(repair_dont_use)]
 # clock muxes mixes the corners, so the fast corner shows hold up to
 # 0.03 ns worse than sign-off does, which costs a few extra hold cells.
 foreach corner_name $corner_names {
-    read_spef -corner $corner_name $build/route_$corner_name.spef
+    read_spef -corner $corner_name $build/${round_from}_$corner_name.spef
 }
 
 # ---------------------------------------------------------------
@@ -41,7 +47,7 @@ foreach inst [$block getInsts] {
 # Pins over their slew or capacitance limit on the extracted parasitics,
 # which the slow corner sets
 proc violating_pins {} {
-    set file $::reports/eco_violators.txt
+    set file $::reports/${::round_to}_violators.txt
     report_check_types -max_slew -max_capacitance -violators > $file
     set handle [open $file]
     set pins {}
@@ -124,7 +130,7 @@ for {set round 1} {$round <= $sizing_rounds} {incr round} {
         puts "eco: round $round buffers the net of $name ($master_name) with $eco_buffer"
         set index [dict size $buffered]
         insert_buffer -buffer_cell $eco_buffer -net [get_full_name $net] -location [list $x $y] \
-            -buffer_name eco_buffer_$index -net_name eco_net_$index
+            -buffer_name ${round_to}_buffer_$index -net_name ${round_to}_net_$index
     }
     if {[llength $unfixed] == [dict size $drivers]} {
         break
@@ -172,7 +178,7 @@ dict for {name master} $masters {
         incr removed
     }
 }
-set change_file [open $reports/eco_changes.txt w]
+set change_file [open $reports/${round_to}_changes.txt w]
 puts $change_file [format "%-24s %s" "new or resized cells" [llength $changed]]
 puts $change_file [format "%-24s %s" "removed cells" $removed]
 foreach inst $changed {
@@ -216,7 +222,7 @@ if {[llength $changed] > 0 || $removed > 0} {
     # Incremental detailed route
     # ---------------------------------------------------------------
     set_routing_layers -signal $grt(signal_layers) -clock $grt(clock_layers)
-    set options [list -droute_end_iter $route(end_iteration) -output_drc $reports/eco_drc.rpt -verbose 1]
+    set options [list -droute_end_iter $route(end_iteration) -output_drc $reports/${round_to}_drc.rpt -verbose 1]
     detailed_route {*}$options
     for {set round 1} {$round <= $route(antenna_rounds) && [check_antennas]} {incr round} {
         repair_antennas $grt(antenna_cell) -ratio_margin $grt(antenna_margin)
@@ -227,27 +233,27 @@ if {[llength $changed] > 0 || $removed > 0} {
     puts $change_file [format "%-24s %s" "nets routed again" 0]
     close $change_file
 }
-puts [exec cat $reports/eco_changes.txt]
+puts [exec cat $reports/${round_to}_changes.txt]
 
 # ---------------------------------------------------------------
 # Route checks
 # ---------------------------------------------------------------
-check_antennas -report_file $reports/eco_antennas.txt
+check_antennas -report_file $reports/${round_to}_antennas.txt
 set markers 0
-if {[file exists $reports/eco_drc.rpt]} {
-    set handle [open $reports/eco_drc.rpt]
+if {[file exists $reports/${round_to}_drc.rpt]} {
+    set handle [open $reports/${round_to}_drc.rpt]
     set markers [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
 }
 set antennas [check_antennas]
-set summary [open $reports/eco_summary.txt w]
+set summary [open $reports/${round_to}_summary.txt w]
 puts $summary [format "%-24s %8d" "router markers" $markers]
 puts $summary [format "%-24s %8d" "antenna violations" $antennas]
 close $summary
-puts [exec cat $reports/eco_summary.txt]
+puts [exec cat $reports/${round_to}_summary.txt]
 report_design_area
 
-write_db $build/eco.odb
+write_db $build/$round_to.odb
 if {![design_is_routed]} {
     error "eco: unrouted nets remain"
 }
