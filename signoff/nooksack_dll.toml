@@ -183,4 +183,4 @@ max = 5129
 # resets run reports
 [[fault]]
 patch = "tests/faults/replay_read_stuck.patch"
-fails = "bench:test=resets,seed=3"
+fails = "bench:run/test=resets,seed=3"
