@@ -20,7 +20,11 @@ gave the same bench, coverage and mutant figures. Run so_verif ran the
 lock, design, bench, coverage and mutant checks of sign-off at commit 67688e8
 on the same RTL, with the bench changes of sections 1.3 and 1.5 (digest TLPs
 and InitFC intervals in ``errors``, table reads in ``vcswitch``), and the
-bench and coverage figures of sections 2.1 and 2.2 are its own. Bench runs
+bench and coverage figures of sections 2.1 and 2.2 are its own. Runs
+so_bench_cov2 (bench, coverage and mutants) and so_faults (bench, goals and
+faults) ran on the RTL of release 1.1 (commit 527b42d) with the bench of
+commit 88ad717 and the configuration of commit b3918cb. Sections 1.6 and 1.7
+and the release 1.1 figures of sections 2 and 3 come from them. Bench runs
 are named by their ``+test=`` argument.
 
 1. Testbench
@@ -47,7 +51,8 @@ through the block.
        runs
      - room flag never low for 60 cclk cycles on an empty queue of a VC that
        is up, room flags low until ``tl_tx_ready`` returns after a cclk reset,
-       ``scan_out`` never unknown in ``func``
+       ``scan_out`` never unknown in ``func``, ``mbist_done`` and
+       ``mbist_fail`` low once ``mbist_run`` has been low for 16 link cycles
    * - Link partner
      - ``tb/pipe_partner.sv``
      - the data link layer of the other end, with its own sequence numbers,
@@ -106,7 +111,7 @@ link partner was left undelivered, except where a reset allows the loss. Most
 runs then wait until every finite credit of the block has come back to the
 link partner. A run passes when its last line is ``BENCH PASS``.
 
-Every run has a watchdog of 400 us of simulated time, after which it prints
+Every run has a watchdog of 600 us of simulated time, after which it prints
 ``BENCH FAIL``. Each wait for traffic has its own limit in link cycles and
 fails with the backlog of every queue, and an AHB-Lite transfer fails after
 400 wait cycles. The bench section of ``design.json`` lists the twelve runs
@@ -166,12 +171,16 @@ beyond the checks of section 1.1.
    * - ``vcswitch``
      - a 256-entry table alternating the VCs with weights 1, 2 and 0, table
        on, infinite credits, 360 one-beat TLPs on alternating VCs with a
-       table read every 1 to 12 cclk cycles until the traffic ends, then 120
-       TLPs with four Naks, then the table off with 240 TLPs and ten Naks
+       table read every 1 to 12 cclk cycles until the traffic ends, then
+       2,000 one-beat TLPs on alternating VCs with table reads and writes
+       aimed at the end of their deferral (section 1.7), then 120 TLPs with
+       four Naks, then the table off with 240 TLPs and ten Naks
      - every grant against the table phase, no idle link cycle between TLPs
-       on different VCs, more than 100 VC changes, table read-back, at most
-       16 wait cycles for each table read in traffic, ``REPLAY_COUNT``,
-       alternation across cancelled grants without the table
+       on different VCs in either of the first two parts, more than 100 and
+       more than 1,000 VC changes, at least 150 aimed table accesses, table
+       read-back, at most 16 wait cycles for each table access in traffic,
+       ``REPLAY_COUNT``, alternation across cancelled grants without the
+       table
    * - ``errors``
      - link partner starting 900 link cycles late and held 700 cycles in
        FC_INIT1, the largest and smallest TLP with a digest of each queue
@@ -238,11 +247,13 @@ beyond the checks of section 1.1.
        minimum length in random traffic, each aligned to the end of a
        ``tl_tx`` TLP, a ``tl_fc`` return or an AHB table access and delayed
        by 0 to 6 cclk cycles and 0 to 6 ns, some lclk resets with credits
-       held
+       held, then the memory test requests of section 1.6: three refused,
+       two run to the end, one stopped, one cut by an lclk reset, each
+       followed by traffic
      - an AHB read in the first cycle after each cclk reset, no link up and
        no InitFC before held credits return (S2), the receive stream's lclk
        reset window (S4), the drain rules, no loss beyond what the reset
-       allows
+       allows, the memory test outcomes of section 1.6
    * - ``testmode``
      - ``capture`` with every clock on ``tclk`` and the reset synchronizers
        bypassed, AHB and table accesses, twelve 256-byte TLPs and ten random
@@ -260,7 +271,7 @@ beyond the checks of section 1.1.
 1.4 Figures
 -----------
 
-Three runs print the figures below on ``FIGURE`` lines, and sign-off holds
+Four runs print the figures below on ``FIGURE`` lines, and sign-off holds
 them to the specification's limits. Every run also prints ``FIGURE cycles``,
 its count of link cycles.
 
@@ -296,9 +307,17 @@ its count of link cycles.
    * - ``vc_switch_idle_cycles``
      - ``vcswitch``
      - largest count of idle link cycles between consecutive new TLPs on
-       different VCs, from the 20th TLP to the tenth from last
+       different VCs, from the 20th TLP to the tenth from last of the first
+       part and of the part with aimed table accesses
      - 0
      - 0
+   * - ``mbist_cycles``
+     - ``resets``
+     - rising lclk edges from the rise of ``mbist_run`` to the first edge
+       after which ``mbist_done`` is high, on good memories with cclk in
+       reset and the link down
+     - 5129 exactly
+     - --
 
 The transmit rate meets its limit with no margin. The link itself needs
 17.81 cycles per TLP, but ``tx_lcrc`` takes one staged beat a cycle plus one
@@ -363,6 +382,161 @@ digest TLP was framed one doubleword short or long (``[tx frame] TLP seq 20
 has 268 bytes, its header gives 272``) and none was accepted by the link
 partner.
 
+1.6 Memory test
+---------------
+
+The ``resets`` run ends with the memory test cases below, which reach the
+block through ``mbist_run``, ``mbist_done`` and ``mbist_fail``, the resets and
+the link alone. ``mbist_run`` changes at a random point of an lclk cycle, at
+least 0.5 ns from an edge. The length of a test is counted in rising lclk
+edges from the rise of ``mbist_run`` to the first edge after which
+``mbist_done`` is high, and it must be 5129 with one cycle of tolerance for
+the asynchronous input. A refusal must show on ``mbist_done`` within 8 link
+cycles of the rise of ``mbist_run``, and ``mbist_done`` and ``mbist_fail``
+must clear together within 8 link cycles of its fall. The fail bits are
+sticky, so on good memories they must stay low all through a test. Every run
+also holds both outputs low once ``mbist_run`` has been low for 16 link
+cycles. ``mbist_run`` is seen through a two-stage synchronizer, so a fall
+after cycle 5126 (three cycles before the end) may come too late to stop the
+test, and the bench stops none later.
+
+The cases follow in the order of the run. Each one that reaches the link is
+followed by random traffic in both directions with one Nak, so that the
+staging, replay and table SRAMs are used again in function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Case
+     - Conditions
+     - Checked
+   * - refused, link up
+     - cclk running and the link up, 30 random TLPs each way in flight,
+       ``mbist_run`` held for 400 link cycles
+     - ``mbist_done`` with ``mbist_fail`` 0x7F until ``mbist_run`` falls,
+       during it ``STATUS`` bit 4 low, a table write read back within 16
+       wait cycles and ``ID`` read, no new InitFC from the block, every TLP
+       delivered once and all credits back
+   * - refused, link down
+     - cclk running, ``pipe_phy_link_up`` low
+     - the same refusal and AHB-Lite accesses
+   * - refused, PHY up
+     - cclk in reset, ``pipe_phy_link_up`` high with the link partner silent
+     - the same refusal
+   * - test
+     - cclk in reset and the link down throughout
+     - ``mbist_done`` after 5129 cycles (figure ``mbist_cycles``), every fail
+       bit low and both held for 40 cycles, cleared when ``mbist_run``
+       falls; after the cclk reset every table entry reads the checkerboard
+       of the last March element (0x0AA at even and 0x155 at odd entries),
+       then the table programmed again, turned on and followed by 80 TLPs on
+       alternating VCs with a Nak, every grant checked against it
+   * - stopped
+     - ``mbist_run`` falls after cycle 1 of a test, after cycle 5125 and
+       after cycle 5126 of two more, and at a random point of a fourth
+     - ``mbist_done`` and every fail bit low until 40 cycles past the end of
+       a whole test, in the fourth while cclk leaves reset and the link
+       comes up and carries traffic
+   * - lclk reset
+     - a 64 ns lclk reset at a random point of the test (cycle 654) with
+       ``mbist_run`` held high
+     - both outputs low in the reset, then a whole new test that ends 5128
+       to 5133 cycles after the release (5131, two of them for the reset
+       synchronizer) with every fail bit low
+   * - hold
+     - cclk in reset and the link down at the start; 300 to 1500 cycles into
+       the test cclk leaves reset, the registers are written, 12 TLPs wait
+       on ``tl_tx`` and 12 at the link partner, and 200 cycles later the link
+       comes up
+     - until ``mbist_run`` falls, ``tl_tx_ready``, ``tl_tx_room``,
+       ``tl_dl_up``, ``tl_vc_up`` and ``tl_rx_valid`` low in every cclk
+       cycle, ``STATUS`` bit 4 high, a table read and write each ERROR
+       within two wait cycles, no InitFC from the block and no TLP taken;
+       the test length and fail bits as in ``test``, then the link up and
+       the waiting TLPs delivered
+
+The refusal and release bounds of 8 cycles and the idle bound of 16 cycles
+are the bench's own, since the specification gives no figure for them. The
+RTL refuses in 3 link cycles. The sign-off configuration holds
+``bench_mbist_cycles`` at 5129 and plants a fault from
+``tests/faults/replay_read_stuck.patch``, which ties read-data bit 37 of both
+replay SRAM wrappers to 1 and must fail the ``resets`` run. In run so_faults
+the goal held and the fault failed that run, first with ``[mbist test]
+mbist_fail 30 265 link cycles into a test on good memories``. The replays of
+``replay``, ``vcswitch``, ``errors`` and ``nakgrant`` failed on it as well. A
+copy of the configuration in the build folder with the goal at 5130 failed the
+goals check with ``bench_mbist_cycles/min: 5129 (at least 5130)``.
+
+A copy of the RTL in the build folder, with defects switched on by plusargs,
+showed that each memory test check fails on a bad design. The ``resets`` run
+without a defect passed on the copy. The first mismatch of each defect
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Defect in the copy
+     - First mismatch of the ``resets`` run
+   * - read-data bit 37 of both replay wrappers stuck at 1
+     - ``[mbist test] mbist_fail 30 265 link cycles into a test on good
+       memories``
+   * - a test started whatever the state of cclk and the link
+     - ``[mbist refused link up] write of 414 ended in ERROR``, and no
+       refusal in all three refused cases
+   * - ``func_hold`` left out of ``lclk_func_reset_n``
+     - ``[mbist hold] read of 008 gives 00000000, expected 00000010``, then
+       table accesses with OKAY and ``tl_dl_up`` high during the test
+   * - a stop ignored in the march and the drain
+     - ``[mbist stopped] mbist_done 1, mbist_fail 00 5130 link cycles into a
+       test stopped after cycle 5125``
+   * - a stop in the march that still raises ``mbist_done``
+     - ``[mbist stopped] mbist_done 1, mbist_fail 00 5130 link cycles into a
+       test stopped after cycle 5126``
+   * - ``mbist_done`` kept after ``mbist_run`` falls
+     - ``[mbist idle] mbist_done 1, mbist_fail 00 with mbist_run low for 17
+       link cycles``
+   * - two more synchronizer stages on ``mbist_run``
+     - ``[mbist test] mbist_done 5131 link cycles after mbist_run rose, 5129
+       expected``
+   * - the controller kept out of the lclk reset
+     - ``[mbist lclk reset] mbist_done 4467 link cycles after the lclk reset
+       ended, 5128 to 5133 expected``
+
+An earlier version of the copy, in which the slower synchronizer also
+refused every request, failed the table read-back after the test with
+``[mbist table data] PHASE[0] reads 00000000 after the test, 0aa expected``.
+
+1.7 Table accesses at the end of their deferral
+-----------------------------------------------
+
+Case R2 of the design review lets a phase-table access from AHB-Lite wait for
+at most two lclk cycles while the arbiter wants to read ahead (section 4.3).
+An access that waits out both cycles takes the read-ahead's SRAM slot, and
+the grant of a following phase of weight 1 can come one cycle later. The
+second part of the ``vcswitch`` run checks at the PIPE that this never costs
+an idle link cycle. It sends 2,000 one-beat posted writes on alternating VCs
+with the table of the first part and infinite credits. Each time a TLP ends
+at the link partner, a table access starts 0 to 15 cclk cycles later, the
+delay advancing by one every second access, reads and writes in turn. A
+write stores the value that the entry already holds. No port shows whether
+an access was deferred, so the accesses are spread over 16 cclk offsets from
+the TLP stream instead, which drift against the two-cycle grant pattern
+because cclk and lclk are not related (206 accesses over 1721 VC changes).
+From the 20th TLP of the part to the tenth from last, every VC change must
+come without an idle link cycle, and a failure names the TLP, its link cycle
+and the last table access before it. The worst count joins
+``vc_switch_idle_cycles``.
+
+Copies of the RTL in the build folder showed that the check fails when the
+deferral is shorter than designed. With the access never deferred the run
+found 70 VC changes with one idle link cycle, and with a deferral of one
+cycle it found 13, for example ``[R2 deferral] 1 idle link cycles before TLP
+01e2 on VC1 at link cycle 3655 (29248.7 ns); last table read of PHASE[6]
+started 7 cclk cycles after a TLP end``. The first part of the run, with its
+table reads every 1 to 12 cclk cycles, found one idle cycle in each copy.
+
 2. Results
 ==========
 
@@ -397,6 +571,14 @@ Run                 Checks  Link cycles  Notes
 ``datacredits``     702     2579
 ==================  ======  ===========  ================================================
 
+On the RTL of release 1.1, run so_bench_cov2 passed the bench check with 18
+of 18 items. Ten runs gave the counts of so_verif. ``vcswitch`` made 7092
+checks in 8440 link cycles, with 1721 VC changes and 206 aimed table
+accesses in its second part, and ``resets`` made 4005 checks in 53,456 link
+cycles, 428 us of simulated time, with the memory test cases of section 1.6.
+The twelve runs took 2.9 s together (figure ``rtl_simulation_s``) against
+the 40 s allowed.
+
 2.2 Coverage
 ------------
 
@@ -405,17 +587,18 @@ lines and for branches. Points in constant functions and in code that
 constants switch off (47 in full4 and so_verif) are not counted, and no
 exclusion is configured.
 
-==========  ======================  ======================  ======================  =====
-Measure     so_verif                full4                   1247a2c                 Bar
-==========  ======================  ======================  ======================  =====
-Lines       98.73% (2958 of 2996)   98.60% (2954 of 2996)   98.52%                  90%
-Branches    96.92% (1006 of 1038)   96.82% (1005 of 1038)   96.71%                  90%
-==========  ======================  ======================  ======================  =====
+==========  ======================  ======================  ======================  ======================  =====
+Measure     so_bench_cov2 (1.1)     so_verif                full4                   1247a2c                 Bar
+==========  ======================  ======================  ======================  ======================  =====
+Lines       98.76% (3101 of 3140)   98.73% (2958 of 2996)   98.60% (2954 of 2996)   98.52%                  90%
+Branches    96.99% (1062 of 1095)   96.92% (1006 of 1038)   96.82% (1005 of 1038)   96.71%                  90%
+==========  ======================  ======================  ======================  ======================  =====
 
 The 33 branches not reached in full4 include a grant cancelled in the cycle
 of a commit (``tx_desc_fifo``), the paths of the ``tx_mux`` packet store that
 pop two entries, the link falling inside a TLP in ``tx_mux`` and the
-saturation of the Ack timer in ``rx_tlp_check``.
+saturation of the Ack timer in ``rx_tlp_check``. In ``mbist_control`` only
+the default arm of the state decoder is not reached in so_bench_cov2.
 
 2.3 Gate-level simulation and power
 -----------------------------------
@@ -467,6 +650,25 @@ Sign-off proved mutants 0, 93, 102 and 103 equivalent, set mutants 24 and 25
 drew a new mutant for each. Run so_verif gave the same scores and
 survivors.
 
+On the RTL of release 1.1 the draw moved, and run so_bench_cov2 gave the
+results below. Mutant 104 is mutant 103 of full4, at the same place.
+
+=========  ======  ======  ======  =====  ===============
+Draw       Judged  Caught  Score   Bar    Survivors
+=========  ======  ======  ======  =====  ===============
+all        30      29      96.7%   85%    0
+control    20      17      85.0%   70%    99, 100, 104
+=========  ======  ======  ======  =====  ===============
+
+Sign-off proved mutant 93 equivalent and set mutants 26 (an SRAM enable
+pin) and 103 aside under its rule, without a proof. Mutant 5
+(``u_mbist.mbist_fail[0]`` inverted in its own feedback ``mbist_fail |
+mismatch``) survived the first run on this RTL, so_bench_cov at commit
+f159e91, because the bench read ``mbist_fail`` only with ``mbist_done``
+high. The bench now holds the fail bits low through every
+test on good memories (section 1.6), and so_bench_cov2 caught the mutant in
+the ``resets`` run.
+
 Mutant 96 (``'open_queue == 3'(q)'`` inverted in the logic of
 ``u_tx_ingress.overlong``) is caught by the overlong TLPs of the ``errors``
 run, added at commit 84e0b72. It survived every run before them.
@@ -490,6 +692,15 @@ below. An explanation by reasoning is not a proof.
        single-beat TLP has at least three doublewords, so the wide-end rule
        blocks a commit in the next cycle, and the next beat of a longer TLP
        is not a start.
+     - reasoning
+   * - 0
+     - ``u_replay_buffer.window_end`` never reset
+       (``rtl/replay_buffer.sv:535``), RTL of release 1.1
+     - While ``link_up_sequence`` is low, which it is from the reset until
+       the data link is up, ``window_end`` is loaded with 0x3F in every
+       cycle. Only the Ack and Nak window compare reads it, and in the first
+       cycle after a reset no DLLP has been received, so no ``acknak_valid``
+       is set.
      - reasoning
    * - 99
      - ``g_desc[4].u_tx_desc_fifo.head_binary`` never reset
@@ -693,8 +904,8 @@ its bound, such an access in a cycle that advances the phase, and two cycles
 after it a phase of weight 1 whose next entry is still not valid. In that
 case the arbiter grants one cycle later than it would without the access,
 because the access took the read-ahead's SRAM slot. Whether that cycle can
-reach the link is not proved. The ``vcswitch`` run reads the table every 1
-to 12 cclk cycles while its 360 alternating TLPs are sent and sees no idle
+reach the link is not proved. The ``vcswitch`` run checks it at the PIPE with
+table accesses spread over the grant pattern (section 1.7) and sees no idle
 link cycle at a VC switch.
 
 4.4 Requirement 9 on a netlist
@@ -764,11 +975,20 @@ delays, so no simulation checks timing. Each bench run uses one seed.
 * The room-flag lower bound of two largest TLPs (design review, case S1) is
   not measured.
 * The deferral bound of R2 is proved on ``tx_arbiter`` alone (section 4.3).
-  No port shows whether a table read of the ``vcswitch`` run was deferred,
-  so its bound of 16 cclk cycles is measured on reads that may or may not
-  have met a deferral. The grant that an access at the end of its deferral
-  can delay by one cycle is shown by a cover trace on the unit, and no
-  check shows that it never costs an idle link cycle.
+  No port shows whether a table access of the ``vcswitch`` run was deferred,
+  so its bound of 16 cclk cycles is measured on accesses that may or may not
+  have met a deferral. The accesses of section 1.7 are spread over the grant
+  pattern rather than aimed at a seen deferral, so the absence of an idle
+  cycle rests on their number and on one seed, although copies with a
+  shorter deferral failed.
+* The memory test is run only on good memories in the sign-off bench, so a
+  fail bit is seen set only by the fault of ``tests/faults`` (both replay
+  SRAMs) and by refusals. Faults in the staging and table SRAMs, and
+  coupling faults that need the March order, are not tested by it. After a
+  test only the table contents can be read at the ports, and the staging and
+  replay contents are not checked.
+* No run requests a test in ``capture`` mode on ``tclk``, and no test is cut
+  by a cclk or sclk reset.
 * The ``rxflow`` run only notes the cuts with two-cycle ``tl_rx_ready`` gaps
   (none in full4), although the interface specification (section 3.2) says
   that such gaps cut no TLP.
