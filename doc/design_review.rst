@@ -346,13 +346,20 @@ mode changes and budgets, before its RTL was written.
      - the release verdict comes from one uninterrupted ``make signoff`` in
        a clean checkout at the release commit with an empty ``build/``,
        followed by ``signoff run --release`` on that build
-     - RUN_RECORD
+     - not yet run: run full10 was a closure run whose ECO stage was run
+       again after a change, so release 1.1 is not signed off until the
+       release run is made (README)
    * - F2
      - the delayed grant of R2 has no check that it never costs an idle link
        cycle at a VC switch
      - serious
-     - FIX_R2
-     - bench ``vcswitch`` (table accesses aimed at the end of the deferral)
+     - no RTL change: a second part of the ``vcswitch`` run sends 2,000
+       one-beat TLPs on alternating VCs with table reads and writes that
+       start 0 to 15 cclk cycles after each TLP end, so that accesses meet
+       the end of their deferral, and the check of no idle link cycle at a
+       VC change held on the RTL
+     - bench ``vcswitch`` (more than 1,000 VC changes, at least 150 aimed
+       table accesses)
    * - F3
      - the timing model has only the latest clock-to-output, so a chip that
        times PIPE hold from the fast model is optimistic by about 0.05 ns
@@ -367,6 +374,8 @@ mode changes and budgets, before its RTL was written.
    * - F4
      - a clean ``make signoff`` takes about four hours on eight threads
      - lesser
-     - the release run is started early and its length is stated in the
-       README
-     - RUN_RECORD
+     - the release run is started ahead of other work, and the README
+       states its length
+     - run full10: about 45 minutes to the end of global route, 43 minutes
+       of detailed route and 15 of the two-round ECO stage on 8 threads
+       (``runs/full10.rst``)

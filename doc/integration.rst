@@ -12,10 +12,11 @@ corners, the constraints of its three modes and the pin order, all written by
 kept under ``views/``, and every sign-off run compares them with the ones just
 built.
 
-Every figure below names the run that measured it. Run full9 is the routed
-database of record. Its views were written by ``make views`` from that
-database, and its clock, drop and timing figures come from the sign-off
-command and the project's own scripts on the same database.
+Every figure below names the run that measured it. The committed views
+come from run full10, which holds the memory test of release 1.1 but is not
+signed off (its record is ``runs/full10.rst``). Where a section quotes run
+full9, the release 1.0 database of record, its figures have not yet been
+measured again on run full10.
 
 1. Outline and pins
 ===================

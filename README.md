@@ -11,94 +11,113 @@ its own clock. The block is one flat level, `nooksack_dll`, with seven SRAMs,
 on four clocks (cclk 137.5 MHz, lclk 125 MHz, sclk 100 MHz, tclk 25 MHz) and in
 three modes (func, shift, capture).
 
-![Routed layout, run full9](runs/full9_small.png)
+A built-in memory test (March C-, solid and checkerboard backgrounds) checks
+all seven SRAMs through their BIST ports from the ports `mbist_run`,
+`mbist_done` and `mbist_fail[6:0]`.
 
-The picture shows the routed block of run full9: the staging SRAMs in the
+![Routed layout, run full10](runs/full10_small.png)
+
+The picture shows the routed block of run full10: the staging SRAMs in the
 north row and the upper middle row, the phase table below the east one, the
 replay SRAMs in the south row, the sample spine down the centre with its
 register arrays at the north and south edges, and the logic bands between the
 rows.
 
-**The design is signed off.** Run full9 took it from a clean checkout to a
-routed, filled GDS, and `make signoff` gave `SIGNOFF PASS nooksack_dll: 30
-passed` (the checks frozen, levels, faults and record do not apply to this
-run), with the project's four own scripts passing on the same layout. The
-pending list `signoff/pending` is empty.
+## Releases
+
+| Release | Commit | Content | Sign-off |
+|---|---|---|---|
+| 1.0 | c3f5f2f | the data link layer, layout of run full9 | SIGNOFF PASS, `--release` PASS (`runs/release1.rst`) |
+| 1.1 | not yet released | 1.0 and the memory test, in the outline and pins of 1.0 | not signed off: run full10 fails two sign-off items (below), and the release run from a clean checkout has not been made |
+
+**Release 1.0 is signed off; release 1.1 is not.** Run full10 took the
+design with the memory test from a clean checkout of commit 3e416b6 to a
+routed, filled GDS. Its ECO stage was run again in the same checkout after the
+stage gained a second round (commit 4315f2e), so it is a closure run and not a
+release run. Its sign-off gave `SIGNOFF FAIL nooksack_dll: 27 passed; failed:
+rtl, slack, rebuilt, faults, record`. Rebuilt passed once the views of the
+run were committed (commit a0ab646), the fault entry is corrected, and
+`record` waits for a run with `--record`. Two misses remain: hold in the test
+modes at the north sample array (-0.011 ns, slow corner) and the register
+pairing of the `rtl` comparison (`runs/full10.rst`). The project's four own
+scripts passed on the same layout.
 
 ## Status
 
-The figures below come from run full9 unless the table names another run. Run
-full9 was built from a clean checkout of commit e277279 with an empty build
-folder; after detailed route the ECO stage changed (commits 3590ddf to
-ff573ac) and make ran again from that stage, and the sign-off ran at commit
-19ce027 with `--record` (`runs/full9.rst`, figures in
-`runs/signoff.csv`).
+The figures below come from run full10 (commits 3e416b6 and 4315f2e, record
+`runs/full10.rst`) unless the table names another run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, func, slow corner (1.08 V, 125 C) | 0 ns | +0.179 ns | full9 | met |
-| Setup, func, typical corner | 0 ns | +1.473 ns | full9 | met |
-| Setup and recovery, shift and capture, slow corner | 0 ns | +19.17 ns | full9 | met |
-| Hold, every mode, fast corner | 0 ns | +0.065 ns | full9 | met |
-| Hold, func, slow and typical corners | 0 ns | +0.217 / +0.136 ns | full9 | met |
-| Slew, slow corner | 1 ns | 0.969 ns worst, 0 pins over | full9 | met |
-| Capacitance, fanout | Liberty and SDC limits | 0 pins over | full9 | met |
-| DRC, LVS, antenna | clean | 0 markers, pass, 0 nets | full9 | met |
-| Static IR drop per rail | under 3% | VSS 0.143%, VDD 0.085% | full9 | met |
-| Power, workload, typical corner | -- | 137.8 mW | full9 | estimate (no glitch power) |
-| Insertion delay, slow corner | under 2.7 ns | 2.516 ns (lclk) | full9, own script | met |
-| Skew per functional domain | 0.6 ns | 0.427 ns | full9, own script | met |
-| Skew on tclk | 0.8 ns | 0.427 ns | full9, own script | met |
-| Hold-cell share | under 8% | 1.86% | full9, own script | met |
-| Scan shift, eight chains, final netlist | pass | pass | full9, own script | met |
-| Control outputs after reset, four-state | no X | none | full9, own script | met |
-| Floorplan and scan rules | 34 rules | 34 pass | full9, own script | met |
-| Transmit cycles per 256-byte TLP | 18 | 18.00 | bench `workload`, full9 sign-off | met, no margin |
-| Receive cycles per 256-byte TLP | 18 | 17.68 | bench `workload`, full9 sign-off | met |
-| Replay start, RTL / final netlist | 12 link cycles | 9 / 9 | bench `replay`; `make gatesim` on full9's `final.v` | met |
-| Idle cycles at a VC switch, RTL / final netlist | 0 | 0 / 0 | bench `vcswitch`; `make gatesim` on full9's `final.v` | met |
-| Bench runs | all pass | 12 of 12 (18 of 18 items) | full9 sign-off | met |
-| Coverage, lines / branches | 90% / 90% | 98.73% / 96.92% | full9 sign-off | met |
-| Mutants, all / control | 85% / 70% | 96.7% / 90% | full9 sign-off | met; survivors in `doc/verification.rst` |
-| Die area (outline goal) | at most 3,060,000 um2 | 3,059,389 um2 (2135.52 x 1432.62 um) | full9 | met |
-| Cells, buffers and ties aside | about 32,000 estimated; sign-off bar 96,000 | 53,635 | full9 synthesis (same netlist as full6) | 68% above the estimate, reasons by unit in `doc/specification.rst` section 10 |
-| Utilization | 52% at the start | 66% routed | full9 | as planned |
+| Setup, func, slow corner (1.08 V, 125 C) | 0 ns | +0.352 ns | full10 | met |
+| Setup, func, typical / fast corner | 0 ns | +1.614 / +2.285 ns | full10 | met |
+| Setup and recovery, shift and capture, slow corner | 0 ns | +16.57 ns | full10 | met |
+| Hold, func, slow / typical / fast | 0 ns | +0.078 / +0.090 / +0.052 ns | full10 | met |
+| Hold, shift and capture, slow corner | 0 ns | -0.011 ns (8 endpoints, `sample_in` to the north sample array) | full10 | missed |
+| Hold, shift and capture, typical / fast | 0 ns | +0.090 / +0.052 ns | full10 | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (electrical 28 of 28) | full10 | met |
+| DRC, LVS, antenna | clean | pass, pass, pass | full10 | met |
+| RTL against the final netlist (`rtl`) | proved or random-equal | 2,716 registers and 2 outputs unproved, 356 registers unpaired | full10 | missed, cause not traced |
+| Static IR drop | under 3% | 0.152% | full10 | met |
+| Power, workload, typical corner | -- | 139.1 mW | full10 | estimate (no glitch power) |
+| Insertion delay, slow corner | under 2.7 ns | 2.663 ns (sclk) | full10, own script | met |
+| Skew per functional domain, slow | 0.6 ns | 0.547 ns (cclk) | full10, own script | met |
+| Skew on tclk, slow | 0.8 ns | 0.572 ns | full10, own script | met |
+| Hold-cell share | under 8% | 1.98% | full10, own script | met |
+| Scan shift, eight chains, final netlist | pass | pass, 11,189 flip-flops | full10, own script | met |
+| Control outputs after reset, four-state | no X | none | full10, own script | met |
+| Floorplan and scan rules | 47 rules | 47 pass | full10, own script | met |
+| Transmit / receive cycles per 256-byte TLP | 18 | 18.00 / 17.68 | bench `workload`, full10 sign-off | met |
+| Replay start | 12 link cycles | 9 | bench `replay`, full10 sign-off | met |
+| Idle cycles at a VC switch, with table accesses aimed at the deferral end | 0 | 0 | bench `vcswitch`, full10 sign-off | met |
+| Memory test length | 5,129 lclk cycles | 5,129 | bench `resets`, full10 sign-off | met |
+| Memory test against planted faults | every case | 17 of 17 | `make mbist-faults` | met |
+| Bench runs, gate-level runs | all pass | 12 of 12 (18 items), gatesim 24 of 24 | full10 sign-off | met |
+| Coverage, lines / branches | 90% / 90% | 98.76% / 96.99% | full10 sign-off | met |
+| Mutants, all / control | 85% / 70% | 96.7% / 85.0% | full10 sign-off | met; survivors in `doc/verification.rst` |
+| Die area (outline of release 1.0) | at most 3,060,000 um2 | 3,059,389 um2 (2135.52 x 1432.62 um) | full10 | met |
+| Cells, buffers and ties aside | about 32,000 estimated; sign-off bar 96,000 | 54,015 | full10 sign-off size check | 69% above the estimate, reasons by unit in `doc/specification.rst` section 10 |
+| Utilization | 50 to 54% at the start | 52.2% at the start, 67% routed | full10 | met |
+| CI (`.ci/run`, empty HOME) | pass | 6 passed, 0 failed | clean clone at 4315f2e | met |
 
 ## Closed and open
 
-Closed: the specification and interface documents with the size by unit and
-the units' placement, the plan review table with the cases of verification,
-the two Murphi models (`make model`), the full RTL, the proof of the
-deferral bound (`make formal`), the three-mode constraints, the flow from
-synthesis to GDS with the ECO stage on extracted parasitics, the hand-off
-views with their integration notes, the bench with its figures on the RTL
-and on the final netlist, mutants and coverage in CI, the project's own
-scripts with their self-tests (`make own-selftest`), and a sign-off from a
-clean checkout that passes (run full9). The slew miss of run full6 was
-closed at its cause, the Metal5 and via estimates, and by the ECO stage;
-the closure and the misses on the way are in `runs/closure.rst`.
+Closed for release 1.1: the memory test specified (interface specification
+section 8, specification section 11), built and tested on good memories in
+the bench and on 17 planted faults (`make mbist-faults`, in CI); the fixed
+outline and the release 1.0 pins with nine added ones (floorplan rules); the
+constraints and crossing entries of the new ports; the BIST clock pins on
+their functional clock nets (floorplan rule on the routed database); the
+earliest-arc fast model among the views; the R2 check at VC switches with
+aimed table accesses (no RTL change needed); the ECO stage in two rounds.
 
-Open, and listed as weaknesses rather than misses:
+Open:
 
-- Run full9's ECO stage was changed after its detailed route, and make ran
-  again from that stage in the same checkout, because no earlier stage's
-  inputs had changed. Placement and the clock tree of full9 are identical
-  to those of runs full4 and full6.
-- Hold repair in OpenROAD does not keep the setup slack of other paths
-  through the pin that it delays (run full8, -1.43 ns). The flow relies on
-  a clock tree on which the crossings between cclk and lclk need little
-  hold repair, and on setup repair in the ECO stage.
-- The fitted Metal5 and via estimates serve global route and later only;
-  placement and the clock tree keep the platform's values.
+- Hold in `shift` and `capture` at the slow corner, -0.011 ns at eight
+  `sample_in` ports of the north sample array, because the sclk tree's spread
+  grew from 0.145 to 0.351 ns in this run's clock tree and the ECO stage
+  repairs hold in `func` only.
+- The sign-off's `rtl` comparison left 2,716 registers and two outputs
+  unproved with 356 registers unpaired; no counterexample was written and
+  the gate-level bench runs pass, but the cause has not been traced.
+- `runs/signoff.csv` still holds release 1.0's figures; the next full run
+  records them.
+- The release run of release 1.1 (one uninterrupted `make signoff` from a
+  clean checkout, then `--release`) has not been made. A full run takes about
+  three and a half hours on eight threads (run full10: 45 minutes to global
+  route, 43 minutes of detailed route, 15 of ECO, 20 of views, 90 of
+  sign-off).
+- Mutant survivors 99, 100 and 104 of the control draw are argued by
+  reasoning only (`doc/verification.rst`).
 - The four-state reset simulation runs on netlists only, because Icarus 13
   cannot compile several constructs of the RTL.
-- Weaknesses of the bench, the proof and the own checks are listed in
-  `doc/verification.rst`, open review cases in `doc/design_review.rst`, and
-  open points of the flow in `doc/flow.rst` section 14.
+- OpenROAD hold repair does not keep the setup of other paths through a pin
+  that it delays (run full8); the flow relies on a tree that needs little
+  crossing hold repair.
 
-Every open sign-off item stands in `signoff/pending`, sign-off items under
-their `nooksack_dll:` key and the project's own figures under keys without
-a colon.
+`signoff/pending` is empty: the two misses above fail the sign-off
+outright rather than standing as open items, because each has a fix to try
+before the release run.
 
 ## Release 1.0
 
@@ -135,11 +154,12 @@ Changes since the freeze, each with its reason:
 `build/nooksack_dll/views/`: the GDS, the LEF abstract, the netlist without
 fill cells, SPEF at maximum, nominal and minimum RC, Liberty timing models at
 the slow, typical and fast corners (each written in a session with that corner
-alone and without the clock ports' driving cell), the SDC of the three modes,
+alone and without the clock ports' driving cell), a fast-corner model with
+the earliest arcs for hold (`nooksack_dll_fast_min.lib`), the SDC of the three modes,
 and the pin order. The text views are kept under `views/`, each with a header
 naming its generator, and every sign-off run compares them with the ones just
 built (`[[rebuilt]]` in `signoff/nooksack_dll.toml`). The committed views come
-from run full9. `doc/integration.rst` gives the integration notes.
+from run full10 (commit a0ab646); release 1.0's are at commit c3f5f2f. `doc/integration.rst` gives the integration notes.
 
 ## Tools
 
