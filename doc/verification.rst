@@ -20,12 +20,14 @@ gave the same bench, coverage and mutant figures. Run so_verif ran the
 lock, design, bench, coverage and mutant checks of sign-off at commit 67688e8
 on the same RTL, with the bench changes of sections 1.3 and 1.5 (digest TLPs
 and InitFC intervals in ``errors``, table reads in ``vcswitch``), and the
-bench and coverage figures of sections 2.1 and 2.2 are its own. Runs
+bench and coverage figures of sections 2.1 and 2.2 are its own. Run so_all
+ran the bench, coverage, mutant, goal and fault checks at commit 8433eb2, on
+the RTL of release 1.1 (commit b05e1a9), and sections 1.6 and 1.7 and the
+release 1.1 figures of sections 2 and 3 come from it. The earlier runs
 so_bench_cov2 (bench, coverage and mutants) and so_faults (bench, goals and
-faults) ran on the RTL of release 1.1 (commit 527b42d) with the bench of
-commit 88ad717 and the configuration of commit b3918cb. Sections 1.6 and 1.7
-and the release 1.1 figures of sections 2 and 3 come from them. Bench runs
-are named by their ``+test=`` argument.
+faults), on the RTL of commit 527b42d with the bench of commit 88ad717, gave
+the same results apart from the coverage counts. Bench runs are named by
+their ``+test=`` argument.
 
 1. Testbench
 ============
@@ -461,15 +463,15 @@ are the bench's own, since the specification gives no figure for them. The
 RTL refuses in 3 link cycles. The sign-off configuration holds
 ``bench_mbist_cycles`` at 5129 and plants a fault from
 ``tests/faults/replay_read_stuck.patch``, which ties read-data bit 37 of both
-replay SRAM wrappers to 1 and must fail the ``resets`` run. In run so_faults
+replay SRAM wrappers to 1 and must fail the ``resets`` run. In run so_all
 the goal held and the fault failed that run, first with ``[mbist test]
 mbist_fail 30 265 link cycles into a test on good memories``. The replays of
 ``replay``, ``vcswitch``, ``errors`` and ``nakgrant`` failed on it as well. A
 copy of the configuration in the build folder with the goal at 5130 failed the
 goals check with ``bench_mbist_cycles/min: 5129 (at least 5130)``.
 
-A copy of the RTL in the build folder, with defects switched on by plusargs,
-showed that each memory test check fails on a bad design. The ``resets`` run
+A copy of the RTL of commit 527b42d in the build folder, with defects switched
+on by plusargs, showed that each memory test check fails on a bad design. The ``resets`` run
 without a defect passed on the copy. The first mismatch of each defect
 follows.
 
@@ -529,8 +531,8 @@ come without an idle link cycle, and a failure names the TLP, its link cycle
 and the last table access before it. The worst count joins
 ``vc_switch_idle_cycles``.
 
-Copies of the RTL in the build folder showed that the check fails when the
-deferral is shorter than designed. With the access never deferred the run
+The same copy showed that the check fails when the deferral is shorter than
+designed. With the access never deferred the run
 found 70 VC changes with one idle link cycle, and with a deferral of one
 cycle it found 13, for example ``[R2 deferral] 1 idle link cycles before TLP
 01e2 on VC1 at link cycle 3655 (29248.7 ns); last table read of PHASE[6]
@@ -571,12 +573,12 @@ Run                 Checks  Link cycles  Notes
 ``datacredits``     702     2579
 ==================  ======  ===========  ================================================
 
-On the RTL of release 1.1, run so_bench_cov2 passed the bench check with 18
-of 18 items. Ten runs gave the counts of so_verif. ``vcswitch`` made 7092
+On the RTL of release 1.1, run so_all passed the bench check with 18 of 18
+items. Ten runs gave the counts of so_verif. ``vcswitch`` made 7092
 checks in 8440 link cycles, with 1721 VC changes and 206 aimed table
 accesses in its second part, and ``resets`` made 4005 checks in 53,456 link
 cycles, 428 us of simulated time, with the memory test cases of section 1.6.
-The twelve runs took 2.9 s together (figure ``rtl_simulation_s``) against
+The twelve runs took 2.8 s together (figure ``rtl_simulation_s``) against
 the 40 s allowed.
 
 2.2 Coverage
@@ -588,17 +590,17 @@ constants switch off (47 in full4 and so_verif) are not counted, and no
 exclusion is configured.
 
 ==========  ======================  ======================  ======================  ======================  =====
-Measure     so_bench_cov2 (1.1)     so_verif                full4                   1247a2c                 Bar
+Measure     so_all (1.1)            so_verif                full4                   1247a2c                 Bar
 ==========  ======================  ======================  ======================  ======================  =====
-Lines       98.76% (3101 of 3140)   98.73% (2958 of 2996)   98.60% (2954 of 2996)   98.52%                  90%
-Branches    96.99% (1062 of 1095)   96.92% (1006 of 1038)   96.82% (1005 of 1038)   96.71%                  90%
+Lines       98.76% (3104 of 3143)   98.73% (2958 of 2996)   98.60% (2954 of 2996)   98.52%                  90%
+Branches    96.99% (1064 of 1097)   96.92% (1006 of 1038)   96.82% (1005 of 1038)   96.71%                  90%
 ==========  ======================  ======================  ======================  ======================  =====
 
 The 33 branches not reached in full4 include a grant cancelled in the cycle
 of a commit (``tx_desc_fifo``), the paths of the ``tx_mux`` packet store that
 pop two entries, the link falling inside a TLP in ``tx_mux`` and the
 saturation of the Ack timer in ``rx_tlp_check``. In ``mbist_control`` only
-the default arm of the state decoder is not reached in so_bench_cov2.
+the default arm of the state decoder is not reached in so_all.
 
 2.3 Gate-level simulation and power
 -----------------------------------
@@ -650,8 +652,8 @@ Sign-off proved mutants 0, 93, 102 and 103 equivalent, set mutants 24 and 25
 drew a new mutant for each. Run so_verif gave the same scores and
 survivors.
 
-On the RTL of release 1.1 the draw moved, and run so_bench_cov2 gave the
-results below. Mutant 104 is mutant 103 of full4, at the same place.
+On the RTL of release 1.1 the draw moved, and runs so_bench_cov2 and so_all
+gave the results below. Mutant 104 is mutant 103 of full4, at the same place.
 
 =========  ======  ======  ======  =====  ===============
 Draw       Judged  Caught  Score   Bar    Survivors
@@ -666,8 +668,8 @@ pin) and 103 aside under its rule, without a proof. Mutant 5
 mismatch``) survived the first run on this RTL, so_bench_cov at commit
 f159e91, because the bench read ``mbist_fail`` only with ``mbist_done``
 high. The bench now holds the fail bits low through every
-test on good memories (section 1.6), and so_bench_cov2 caught the mutant in
-the ``resets`` run.
+test on good memories (section 1.6), and both later runs caught the mutant
+in the ``resets`` run.
 
 Mutant 96 (``'open_queue == 3'(q)'`` inverted in the logic of
 ``u_tx_ingress.overlong``) is caught by the overlong TLPs of the ``errors``
