@@ -94,7 +94,8 @@ eco: route
 	@$(STAGE) eco route $(BUILD)/eco.odb flow/eco.tcl flow/extract.tcl $(BACKEND) flow/read_libs.tcl \
 	    flow/read_constraints.tcl $(SDC_FILES) -- sh -c 'EXTRACT_STAGE=route $(OPENROAD) flow/extract.tcl && \
 	    ECO_FROM=route ECO_TO=eco1 $(OPENROAD) flow/eco.tcl && EXTRACT_STAGE=eco1 $(OPENROAD) flow/extract.tcl && \
-	    ECO_FROM=eco1 ECO_TO=eco $(OPENROAD) flow/eco.tcl && EXTRACT_STAGE=eco $(OPENROAD) flow/extract.tcl'
+	    ECO_FROM=eco1 ECO_TO=eco2 $(OPENROAD) flow/eco.tcl && EXTRACT_STAGE=eco2 $(OPENROAD) flow/extract.tcl && \
+	    ECO_MODE=test ECO_FROM=eco2 ECO_TO=eco $(OPENROAD) flow/eco.tcl && EXTRACT_STAGE=eco $(OPENROAD) flow/extract.tcl'
 
 finish: eco
 	@$(STAGE) finish eco $(BUILD)/final.gds flow/finish.tcl flow/stream_gds.py flow/backend_settings.tcl flow/read_libs.tcl \

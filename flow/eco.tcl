@@ -13,8 +13,29 @@ set reports $build/reports
 # incremental route cost, since both move wires that the first round timed.
 set round_from $::env(ECO_FROM)
 set round_to   $::env(ECO_TO)
-read_db $build/$round_from.odb
+
+# A round times mode func, or with ECO_MODE=test mode shift, whose tclk
+# reaches every register through the three clock muxes. Only hold is
+# repaired in the test round: in func the sample bus is timed against the
+# mean sclk arrival, in shift and capture against the mean tclk arrival
+# of all registers, and run full10 missed hold in both test modes by up to
+# 0.011 ns at the slow corner at the north sample array, whose sclk branch
+# arrives 0.6 ns after that mean. Shift times the D pins too, so its hold
+# repair covers capture as well.
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+# The test round loads the slow corner alone: with both corners, tclk's
+# latency up to the clock muxes mixes them, and a trial on run full10's
+# layout then read -0.115 ns where sign-off reads -0.011 ns, and put 64
+# delay cells on paths that pass, some of them into SRAM data pins that
+# are timed in func.
 set corner_names {slow fast}
+if {$eco_mode eq "test"} {
+    set ::env(FUNC_SDC) constraints/shift.sdc
+    set corner_names {slow}
+} elseif {$eco_mode ne "func"} {
+    error "eco: ECO_MODE is func or test, not $eco_mode"
+}
+read_db $build/$round_from.odb
 source flow/read_corners.tcl
 set fitted_estimates 1
 source flow/layer_rc.tcl
@@ -89,72 +110,84 @@ proc stronger {master_name} {
 # a round, until no pin of their nets is over its limit. The extracted
 # wire of a net stays valid while only its driver changes.
 global_route -start_incremental
-set unfixed {}
-set sizing_rounds 4
-set eco_buffer sg13g2_buf_8
-set buffered [dict create]
-for {set round 1} {$round <= $sizing_rounds} {incr round} {
-    set pins [violating_pins]
-    if {[llength $pins] == 0} {
-        break
-    }
-    set drivers [dict create]
-    foreach pin_name $pins {
-        set driver [driver_of $pin_name]
-        dict set drivers [get_full_name $driver] $driver
-    }
+if {$eco_mode eq "func"} {
     set unfixed {}
-    dict for {name driver} $drivers {
-        set master_name [get_property $driver ref_name]
-        set bigger [stronger $master_name]
-        if {$bigger ne "" && $bigger ni $synth(dont_use)} {
-            puts "eco: round $round sizes $name from $master_name to $bigger"
-            replace_cell $name $bigger
-            continue
+    set sizing_rounds 4
+    set eco_buffer sg13g2_buf_8
+    set buffered [dict create]
+    for {set round 1} {$round <= $sizing_rounds} {incr round} {
+        set pins [violating_pins]
+        if {[llength $pins] == 0} {
+            break
         }
-
-        # A driver without a stronger twin gets a buffer beside it, which
-        # drives the net's loads
-        set net [get_nets -of_objects [lindex [get_pins -of_objects $driver -filter "direction == output"] 0]]
-        set location [[sta::sta_to_db_inst $driver] getLocation]
-        set x [expr {[lindex $location 0] / 1000.0}]
-        set y [expr {[lindex $location 1] / 1000.0}]
-        # The extracted wire stays on the driver's side of the new buffer in
-        # this session, so a driver is buffered once and judged again only
-        # by the extraction after the route
-        if {[dict exists $buffered $name]} {
-            lappend unfixed $name
-            continue
+        set drivers [dict create]
+        foreach pin_name $pins {
+            set driver [driver_of $pin_name]
+            dict set drivers [get_full_name $driver] $driver
         }
-        dict set buffered $name 1
-        puts "eco: round $round buffers the net of $name ($master_name) with $eco_buffer"
-        set index [dict size $buffered]
-        insert_buffer -buffer_cell $eco_buffer -net [get_full_name $net] -location [list $x $y] \
-            -buffer_name ${round_to}_buffer_$index -net_name ${round_to}_net_$index
-    }
-    if {[llength $unfixed] == [dict size $drivers]} {
-        break
-    }
-}
-set left [violating_pins]
-puts "eco: [llength $left] pins over their limits after sizing"
+        set unfixed {}
+        dict for {name driver} $drivers {
+            set master_name [get_property $driver ref_name]
+            set bigger [stronger $master_name]
+            if {$bigger ne "" && $bigger ni $synth(dont_use)} {
+                puts "eco: round $round sizes $name from $master_name to $bigger"
+                replace_cell $name $bigger
+                continue
+            }
 
-# Setup by sizing, pin swaps and cloning only, on the extracted parasitics.
-# This session reads setup up to 0.2 ns worse than sign-off, so a small
-# margin is enough.
-repair_timing -setup -skip_buffering -skip_buffer_removal -setup_margin 0.05 -max_passes 10
+            # A driver without a stronger twin gets a buffer beside it, which
+            # drives the net's loads
+            set net [get_nets -of_objects [lindex [get_pins -of_objects $driver -filter "direction == output"] 0]]
+            set location [[sta::sta_to_db_inst $driver] getLocation]
+            set x [expr {[lindex $location 0] / 1000.0}]
+            set y [expr {[lindex $location 1] / 1000.0}]
+            # The extracted wire stays on the driver's side of the new buffer in
+            # this session, so a driver is buffered once and judged again only
+            # by the extraction after the route
+            if {[dict exists $buffered $name]} {
+                lappend unfixed $name
+                continue
+            }
+            dict set buffered $name 1
+            puts "eco: round $round buffers the net of $name ($master_name) with $eco_buffer"
+            set index [dict size $buffered]
+            insert_buffer -buffer_cell $eco_buffer -net [get_full_name $net] -location [list $x $y] \
+                -buffer_name ${round_to}_buffer_$index -net_name ${round_to}_net_$index
+        }
+        if {[llength $unfixed] == [dict size $drivers]} {
+            break
+        }
+    }
+    set left [violating_pins]
+    puts "eco: [llength $left] pins over their limits after sizing"
 
-# Hold, with the crossings between cclk and lclk timed as at global route,
-# since tclk clocks both sides in shift and capture. Run full7 missed hold
-# there by 0.025 ns at the phase table's data pins, which global route had
-# seen as met on its estimates.
-foreach {from to} {cclk lclk lclk cclk} {
-    unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
-    set_min_delay 0.0 -from [get_clocks $from] -to [get_clocks $to]
-}
-repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent 1
-foreach {from to} {cclk lclk lclk cclk} {
-    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+    # Setup by sizing, pin swaps and cloning only, on the extracted parasitics.
+    # This session reads setup up to 0.2 ns worse than sign-off, so a small
+    # margin is enough.
+    repair_timing -setup -skip_buffering -skip_buffer_removal -setup_margin 0.05 -max_passes 10
+
+    # Hold, with the crossings between cclk and lclk timed as at global route,
+    # since tclk clocks both sides in shift and capture. Run full7 missed hold
+    # there by 0.025 ns at the phase table's data pins, which global route had
+    # seen as met on its estimates.
+    foreach {from to} {cclk lclk lclk cclk} {
+        unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+        set_min_delay 0.0 -from [get_clocks $from] -to [get_clocks $to]
+    }
+    repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent 1
+    foreach {from to} {cclk lclk lclk cclk} {
+        set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
+} else {
+    # Test round: the input ports only. Register-to-register hold in shift
+    # and capture rests on the same tree as in func and passed at sign-off
+    # in run full10; the ports are timed against another reference there.
+    # On run full10's layout this session read +0.026 ns where sign-off
+    # read -0.011 ns at the same endpoint, so the margin is 0.08 ns, and
+    # the paths that it takes are the north sample array's (64 below
+    # 0.15 ns), whose func setup has over 5 ns to spare.
+    set_false_path -hold -from [all_registers]
+    repair_timing -hold -hold_margin 0.08 -max_buffer_percent 1
 }
 step "repair"
 
