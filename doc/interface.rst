@@ -667,7 +667,12 @@ turns the memories back to their functional ports, releases the lclk side and
 clears the result; ``mbist_done`` does not rise. In both cases the lclk side
 is released only after every BIST enable of the macros has fallen.
 
-The memory contents are undefined after a test. The phase table's valid bit
+After a test that has run to ``mbist_done`` on a good phase table, entry a of
+the table holds the last write of the checkerboard pass in bits 8:0: 0x0AA
+for an even a and 0x155 for an odd a, which a read returns until software
+writes the entry again. This lets software see that the test reached the
+table. The contents of the staging and replay macros, and of the table after
+a test that was stopped or failed, are undefined. The phase table's valid bit
 is a cclk register, which the cclk reset that every test needs has cleared,
 so software must program the table again before it sets the valid bit
 (section 5.3).

@@ -431,7 +431,8 @@ staging, replay and table SRAMs are used again in function.
      - ``mbist_done`` after 5129 cycles (figure ``mbist_cycles``), every fail
        bit low and both held for 40 cycles, cleared when ``mbist_run``
        falls; after the cclk reset every table entry reads the checkerboard
-       of the last March element (0x0AA at even and 0x155 at odd entries),
+       of the last March write (0x0AA at even and 0x155 at odd entries, as the
+       interface specification, section 8.5, states),
        then the table programmed again, turned on and followed by 80 TLPs on
        alternating VCs with a Nak, every grant checked against it
    * - stopped
