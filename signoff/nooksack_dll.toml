@@ -4,6 +4,14 @@
 include = ["signoff/nooksack_dll.limits.toml", "signoff/nooksack_dll.power.toml"]
 design  = "design.json"
 
+# In the whole run of run full10 the rtl comparison worked 34 minutes on the
+# written reading of the RTL and then judged a reduced reading, whose merged
+# registers left 2,716 points unpaired; alone (--only rtl) on the same layout
+# it passed in 466 s. Its log does not say why it changed readings; a
+# time-out under the load of the other checks on 8 cores is the likely
+# cause, so the time-outs are three times the default.
+patience = 3
+
 [files]
 synth = "build/nooksack_dll/synth.v"
 odb   = "build/nooksack_dll/final.odb"
