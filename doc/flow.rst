@@ -956,9 +956,23 @@ the latency up to the clock muxes mixes the corners, so the fast corner
 reads hold up to 0.03 ns worse than sign-off does, which costs a few extra
 hold cells.
 
+The stage runs three rounds, each on the database and parasitics of the one
+before (``eco1``, ``eco2``, ``eco``). The second ``func`` round repairs what
+the first round's legalization and incremental route cost, which the first
+round cannot see. In run full10 one net rerouted by the first round came out
+with a 1.0 ns slew, and setup fell from +0.143 to -0.231 ns. The third round
+(``ECO_MODE=test``) reads the constraints of ``shift`` with the slow corner
+alone and repairs hold at the input ports only, with a 0.08 ns margin. In the
+test modes the tester's inputs are timed from the mean ``tclk`` arrival of
+all registers, and the north sample array's branch arrives about 0.6 ns
+later, so run full10 missed hold there by 0.011 ns. With both corners
+loaded, tclk's latency up to the clock muxes mixes the corners and the round
+read -0.115 ns. With the slow corner alone it read 0.037 ns better than
+sign-off, which sets the margin (``runs/full11.rst``).
+
 On run full6 the stage sized one buffer and cleared the five pins over the
-slew limit (``runs/eco6.rst``). The figures of the final run are in
-``runs/full7.rst``.
+slew limit (``runs/eco6.rst``). The three rounds of run full11 are in
+``runs/full11.rst``.
 
 10. Fill and GDS
 ================

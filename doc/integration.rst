@@ -12,11 +12,10 @@ corners, the constraints of its three modes and the pin order, all written by
 kept under ``views/``, and every sign-off run compares them with the ones just
 built.
 
-Every figure below names the run that measured it. The committed views
-come from run full10, which holds the memory test of release 1.1 but is not
-signed off (its record is ``runs/full10.rst``). Where a section quotes run
-full9, the release 1.0 database of record, its figures have not yet been
-measured again on run full10.
+Every figure below names the run that measured it. The committed views and
+the figures come from run full11, the closure run of release 1.1 (its record
+is ``runs/full11.rst``). Release 1.1's sign-off comes from the release run of
+release 1.1, recorded in ``runs/``.
 
 1. Outline and pins
 ===================
@@ -25,12 +24,13 @@ measured again on run full10.
 -----------
 
 The block is a rectangle with its origin at the lower left corner. The LEF
-abstract and the pin list of run full9 are identical to those of run full6,
-so the outline, the keep-outs and every pin position are unchanged. The sizes
-of run full9 are given below.
+abstract and the pin list of run full11 differ from those of release 1.0
+(run full9) only by the nine memory-test pins that release 1.1 adds, so the
+outline, the keep-outs and the position of every release 1.0 pin are
+unchanged. The sizes of run full11 are given below.
 
 ===========================  ======================  =========================
-Figure                       Run full9               Source
+Figure                       Run full11              Source
 ===========================  ======================  =========================
 Die                          2135.52 x 1432.62 um    sign-off report
 Core                         2115.36 x 1409.94 um    sign-off report
@@ -57,7 +57,7 @@ Each bus runs in increasing index along its edge, bottom to top on the west
 and east edges and west to east on the north and south edges, which is the
 bit order of the PHY, the fabric, the acquisition block and the DMA block.
 Positions are pin centres in um along the edge, from ``views/nooksack_dll_pins.txt``
-of run full9, which has one line per pin. The west edge holds the PIPE, as
+of run full11, which has one line per pin. The west edge holds the PIPE, as
 follows.
 
 ========================  ====  ========  ========  =======  =======
@@ -107,7 +107,8 @@ The sample bus crosses the block from north to south. ``sample_in[i]`` and
 ``sample_out[i]`` lie at the same x, 980.16 + 0.48 i um, with even bits on
 Metal2 and odd bits on Metal4, so the acquisition block and the DMA block
 connect in their own bit order with straight wires. The test pins sit east of
-``sample_out`` on the south edge.
+``sample_out`` on the south edge. The nine memory-test pins of release 1.1
+follow the scan ports there, at 0.96 um pitch.
 
 ==============================  ====  ========  ========  =======  ==============
 Pins                            Bits  First     Last      Pitch    Layer
@@ -121,6 +122,9 @@ Pins                            Bits  First     Last      Pitch    Layer
 ``scan_en``, south              1     1122.24                      Metal2
 ``scan_in[7:0]``, south         8     1124.16   1137.60   1.92     Metal2
 ``scan_out[7:0]``, south        8     1139.52   1152.96   1.92     Metal2
+``mbist_run``, south            1     1153.92                      Metal2
+``mbist_done``, south           1     1154.88                      Metal2
+``mbist_fail[6:0]``, south      7     1155.84   1161.60   0.96     Metal2
 ==============================  ====  ========  ========  =======  ==============
 
 2. Supply
@@ -142,16 +146,18 @@ wider TopMetal2 pitch or fewer crossings must be analysed again.
 
 The specification allots the block a static drop of 3% of the supply per
 rail, which is its share of the chip's budget, and the chip adds its own drop
-to the crossings on top. The figures of run full9 were measured by the
+to the crossings on top. The figures of run full11 were measured by the
 sign-off command at the typical corner, on the power of the workload run.
+The power is an estimate, because the workload's activity comes from a
+simulation without cell delays and leaves out glitch power.
 
 ==================================  ==========  ===========  ===============
-Figure                              Run full9   Block limit  Share used
+Figure                              Run full11  Block limit  Share used
 ==================================  ==========  ===========  ===============
-Static drop, VSS                    0.143%      3%           5%
-Static drop, VDD                    0.0845%     3%           3%
-Power, workload, typical corner     137.8 mW    none
-Clock power of that figure          25.2 mW     none
+Static drop, VSS                    0.152%      3%           5%
+Static drop, VDD                    0.113%      3%           4%
+Power, workload, typical corner     139.4 mW    none
+Clock power of that figure          26.2 mW     none
 ==================================  ==========  ===========  ===============
 
 3. Clocks
@@ -172,7 +178,7 @@ runs.
 3.2 Insertion delay and skew
 ----------------------------
 
-The arrivals were measured on the routed database of run full9 by the
+The arrivals were measured on the routed database of run full11 by the
 project's clock script (``tests/clock/skew.tcl``), with parasitics extracted
 from the route and one session for each mode and corner. Each sink is taken
 midway between its early and late arrival, insertion is the latest arrival at
@@ -183,25 +189,51 @@ arrival at the SRAM clock pins. The figures follow, in ns.
 ======================  =======  =====  =========  =====  =====  =========  =====  =========
 Mode                    Corner   Clock  Registers  SRAMs  Mean   Insertion  Skew   SRAM lead
 ======================  =======  =====  =========  =====  =====  =========  =====  =========
-``func``                slow     lclk   7,736      7      2.337  2.516      0.427  0.176
-``func``                slow     cclk   2,813      4      2.354  2.501      0.349  0.148
-``func``                slow     sclk   546        0      2.257  2.379      0.194  none
-``func``                typical  lclk   7,736      7      1.552  1.678      0.291  0.112
-``func``                typical  cclk   2,813      4      1.596  1.690      0.256  0.086
-``func``                typical  sclk   546        0      1.476  1.552      0.122  none
-``func``                fast     lclk   7,736      7      1.098  1.187      0.199  0.069
-``func``                fast     cclk   2,813      4      1.152  1.232      0.217  0.044
-``func``                fast     sclk   546        0      1.031  1.079      0.081  none
-``shift``, ``capture``  slow     tclk   11,095     11     2.315  2.511      0.427  0.166
-``shift``, ``capture``  typical  tclk   11,095     11     1.550  1.682      0.294  0.099
-``shift``, ``capture``  fast     tclk   11,095     11     1.101  1.195      0.217  0.054
+``func``                slow     lclk   7,830      7      2.265  2.482      0.452  0.107
+``func``                slow     cclk   2,813      4      2.320  2.644      0.552  0.178
+``func``                slow     sclk   546        0      2.423  2.672      0.472  none
+``func``                typical  lclk   7,830      7      1.495  1.671      0.320  0.069
+``func``                typical  cclk   2,813      4      1.542  1.731      0.359  0.108
+``func``                typical  sclk   546        0      1.591  1.748      0.304  none
+``func``                fast     lclk   7,830      7      1.050  1.201      0.256  0.041
+``func``                fast     cclk   2,813      4      1.094  1.201      0.233  0.063
+``func``                fast     sclk   546        0      1.108  1.206      0.195  none
+``shift``, ``capture``  slow     tclk   11,189     11     2.272  2.610      0.582  0.136
+``shift``, ``capture``  typical  tclk   11,189     11     1.503  1.707      0.366  0.084
+``shift``, ``capture``  fast     tclk   11,189     11     1.054  1.198      0.258  0.048
 ======================  =======  =====  =========  =====  =====  =========  =====  =========
 
 Every figure meets the specification's limits: insertion under 2.7 ns,
 skew within 0.6 ns per functional domain and within 0.8 ns on ``tclk``. The
-sign-off command of run full9 measured the port registers of each domain
-within 0.210 ns of their domain's mean arrival in ``func`` (limit 0.5 ns) and
-within 0.237 ns on ``tclk`` (limit 1.2 ns).
+sign-off command of run full11 measured the port registers of each domain
+within 0.276 ns of their domain's mean arrival in ``func`` (limit 0.5 ns) and
+within 0.374 ns on ``tclk`` (limit 1.2 ns), both at the slow corner at
+``u_sample_pipe.stage_north[95]``.
+
+Port A of each staging macro has a second clock pin, ``A_BIST_CLK``, which
+the memory test uses. It is an lclk sink in ``func`` and a tclk sink in the
+test modes, on a net of its own, while ``A_CLK`` of the same port is on
+cclk in ``func``. The clock script does not list the BIST clock pins, so
+their arrivals were measured on the same database of run full11 in one
+OpenROAD session for each mode and corner, with the same parasitics,
+constraints and midpoint rule. The other BIST clock pins share the net of
+their port's functional clock pin and arrive within 1 ps of it. The
+arrivals at the four ``A_BIST_CLK`` pins follow, in ns, with the lead
+counted from the mean register arrival of their clock in the table above.
+
+======================  =======  =====  ========  ======  =====
+Mode                    Corner   Clock  Earliest  Latest  Lead
+======================  =======  =====  ========  ======  =====
+``func``                slow     lclk   2.119     2.238   0.086
+``func``                typical  lclk   1.375     1.511   0.052
+``func``                fast     lclk   0.956     1.095   0.026
+``shift``, ``capture``  slow     tclk   2.118     2.236   0.095
+``shift``, ``capture``  typical  tclk   1.377     1.513   0.059
+``shift``, ``capture``  fast     tclk   0.954     1.092   0.032
+======================  =======  =====  ========  ======  =====
+
+Each of them lies inside the spread of its clock in the table above, so they
+change neither the insertion nor the skew.
 
 The timing models count the insertion into every arc (section 4.3), so the
 chip does not balance its own tree against the block's registers. It must
@@ -237,29 +269,47 @@ In ``func`` the scan ports are only bounded by one cclk period (7.2727 ns)
 without clock latency, and ``test_mode`` and ``scan_en`` are held by case
 analysis, so they get no budget. Each reset input is bounded by one period
 of its own clock, and its hold is not checked because the synchronizer
-retimes the release.
+retimes the release. The memory-test ports are bounded by one lclk period
+(8 ns) without clock latency in ``func``, and their hold is not checked,
+because ``mbist_run`` is asynchronous and ``mbist_done`` and ``mbist_fail``
+are static while the chip reads them.
 
 4.2 Registers behind the ports
 ------------------------------
 
-Every output has one buffer (``sg13g2_buf_2``) at its pin, and so do most
-inputs. In run full9 the exceptions are the clock inputs, which enter their
-``sg13g2_buf_16`` trunks, and ``test_mode``, which drives the clock muxes
-directly. Forty-nine inputs have a larger buffer (``sg13g2_buf_4`` to
-``_16``), on 36 bits of ``tl_tx_data``, 7 bits of ``ahb_haddr``,
-``ahb_hready`` and 5 bits of ``scan_in``. Twenty-one bits of ``ahb_hwdata`` and
-``ahb_hwrite`` pass a hold delay cell ahead of their buffer, and
-``ahb_hwdata[3]``, ``[5]`` and ``[7]`` have two buffers. ``ahb_hburst``,
+Every output except the tied-low ``ahb_hrdata[28]``, ``[29]`` and ``[31]``
+has one buffer (``sg13g2_buf_2``) at its pin, and so do most inputs. In run
+full11 the exceptions are the clock inputs, which enter their
+``sg13g2_buf_16`` trunks. Forty-six inputs have a larger buffer
+(``sg13g2_buf_4`` to ``_16``), on 37 bits of ``tl_tx_data``, 3 bits of
+``ahb_haddr``, 4 bits of ``scan_in``, ``pipe_phy_link_up`` and ``test_mode``.
+``ahb_hwdata[3]``, ``[4]`` and ``[5]`` have two buffers. ``ahb_hburst``,
 ``ahb_hprot``, ``ahb_htrans[0]`` and ``ahb_hwdata[31:28]`` connect to no cell.
-The register or delay cell behind each group was read from the routed
-database of run full9 and is listed below. All registers are scan flip-flops
-(``sg13g2_sdfrbpq_1`` or ``_2``).
+An antenna diode (``sg13g2_antennanp``) sits on the pin net of 61 inputs
+(39 bits of ``sample_in``, 16 bits of ``tl_tx_data``, ``tl_tx_vc``, 2 bits of
+``scan_in``, ``scan_en``, ``sclk_rst_n`` and ``mbist_run``).
+
+Hold repair placed a delay cell ahead of the pin buffer on 106 inputs: 61
+bits of ``sample_in``, 24 bits of ``ahb_hwdata``, ``ahb_hwrite``,
+``ahb_hsize[2]`` and 19 bits of the PIPE receive inputs. Each is one
+``sg13g2_dlygate4sd3_1``, except ``sg13g2_dlygate4sd2_1`` on
+``ahb_hwdata[1]`` and ``[6]`` and ``sg13g2_dlygate4sd1_1`` on
+``ahb_hsize[2]``. On 242 outputs one ``sg13g2_dlygate4sd3_1`` lies between
+the register and the pin buffer. The register or delay cell behind each group
+was read from the routed database of run full11 and is listed below. All
+registers are scan flip-flops (``sg13g2_sdfrbpq_1`` or ``_2``).
 
 ======================================  ====================================================
 Pins                                    Behind the pin buffer
 ======================================  ====================================================
 ``pipe_rx_*``, ``pipe_phy_link_up``     ``u_rx_align`` input registers (``pipe_data_q``,
-                                        ``pipe_valid_q``, ``pipe_link_up_q``), no delay cell
+                                        ``pipe_datak_q``, ``pipe_status_q``,
+                                        ``pipe_valid_q``, ``pipe_link_up_q``), with a
+                                        delay cell ahead of the buffer on 19 bits
+                                        (8 of ``pipe_rx_data``, 1 of ``pipe_rx_datak``,
+                                        8 of ``pipe_rx_status``, 2 of ``pipe_rx_valid``),
+                                        and for ``pipe_phy_link_up`` also the first stage
+                                        of ``u_mbist.u_link_sync``
 ``pipe_tx_data``, ``pipe_tx_datak``     ``u_tx_mux`` output registers, then one
                                         ``sg13g2_dlygate4sd3_1`` on each of the 144 bits for
                                         the PHY's hold
@@ -269,16 +319,28 @@ Pins                                    Behind the pin buffer
                                         ``in_valid``)
 ``tl_rx_ready``                         enable of the ``u_rx_egress`` output and skid
                                         registers
-``tl_rx_*`` outputs                     ``u_rx_egress`` output registers
+``tl_rx_*`` outputs                     ``u_rx_egress`` output registers, then one
+                                        ``sg13g2_dlygate4sd3_1`` on 80 bits of
+                                        ``tl_rx_data``
 ``tl_tx_ready``, ``tl_tx_room``         ``u_tx_ingress`` registers
 ``tl_fc_*``                             ``u_credit_return`` input registers
 ``tl_dl_up``, ``tl_vc_up``              second stage of a ``sync_2ff`` (level outputs)
 ``ahb_*`` inputs                        ``u_ahb_regs`` address phase and data registers
-``ahb_*`` outputs                       ``u_ahb_regs`` output registers, with
-                                        ``ahb_hrdata[28]``, ``[29]`` and ``[31]`` tied low
-``sample_in``                           ``u_sample_pipe.stage_north``
+``ahb_*`` outputs                       ``u_ahb_regs`` output registers, then one
+                                        ``sg13g2_dlygate4sd3_1`` on 18 bits of
+                                        ``ahb_hrdata``
+``sample_in``                           ``u_sample_pipe.stage_north``, with a delay cell
+                                        ahead of the buffer on 61 bits for hold in the
+                                        test modes
 ``sample_out``                          ``u_sample_pipe.stage_south``
+``cclk_rst_n``, ``lclk_rst_n``,         the domain's reset synchronizer (``u_cclk_reset``,
+``sclk_rst_n``                          ``u_lclk_reset``, ``u_sclk_reset``), and for
+                                        ``cclk_rst_n`` also the first stage of
+                                        ``u_mbist.u_cclk_reset_sync``
 ``scan_in[i]``, ``scan_out[i]``         first and last register of chain i (section 6)
+``mbist_run``                           first stage of ``u_mbist.u_run_sync``
+``mbist_done``, ``mbist_fail``          ``u_mbist`` output registers (``mbist_done``,
+                                        ``mbist_fail``)
 ======================================  ====================================================
 
 4.3 Timing models
@@ -302,9 +364,10 @@ written in a session of its own from a run-time copy of the fast cell
 Liberty with every capacitance range at its least value. Its clock-to-output
 tables are the earliest arcs, and its setup and hold values are copied from
 ``nooksack_dll_fast.lib``, because the least capacitances would also shorten
-the clock inside the block and make hold look up to 0.046 ns easier. The
-chip reads it for the early analysis only, beside the fast model for the
-late one::
+the clock inside the block and make hold look easier. Written on run full11
+without that copy, its hold values lay 0.029 to 0.043 ns below those of the
+fast model. The chip reads it for the early analysis only, beside the fast
+model for the late one::
 
     read_liberty -corner fast -max nooksack_dll_fast.lib
     read_liberty -corner fast -min nooksack_dll_fast_min.lib
@@ -313,42 +376,43 @@ late one::
 parasitics and the full constraints, and splits the difference into the
 derates, the clock uncertainty, the driving cell and the rest
 (``build/nooksack_dll/reports/views_ports_CORNER.txt``). For a few ports of
-each interface the figures of run full9 follow, in ns, with the model's
+each interface the figures of run full11 follow, in ns, with the model's
 clock-to-output read at 20 fF plus the pin's own capacitance, as the chip
-counts it.
+counts it. The earliest clock-to-output at the fast corner is read from the
+earliest-arc model.
 
 =======================  ==============  =======  ======  =======  ======  =========
 Port                     Figure          Corner   Model   STA      Rest    Delay
                                                                            cells
 =======================  ==============  =======  ======  =======  ======  =========
-``pipe_rx_data[0]``      setup           slow     -1.846  -1.505   0.000   0
-``pipe_rx_data[0]``      hold            fast     0.912   1.031    0.000   0
-``pipe_tx_data[0]``      clk-to-out      slow     3.518   3.776    0.000   1
-``pipe_tx_data[0]``      clk-to-out min  fast     1.523   1.419    -0.052  1
-``tl_tx_valid``          setup           slow     -1.708  -1.301   0.000   0
-``tl_tx_valid``          hold            fast     0.935   1.049    0.000   0
-``tl_rx_data[0]``        clk-to-out      slow     3.310   3.574    0.001   0
-``tl_rx_data[0]``        clk-to-out min  fast     1.463   1.354    -0.065  0
-``ahb_haddr[0]``         setup           slow     0.381   0.774    0.000   0
-``ahb_haddr[0]``         hold            fast     0.771   0.914    0.000   0
-``ahb_hrdata[0]``        clk-to-out      slow     3.001   3.248    0.000   0
-``sample_in[0]``         setup           slow     -1.750  -1.414   0.000   0
-``sample_in[0]``         hold            fast     0.844   0.976    0.000   0
-``sample_out[0]``        clk-to-out      slow     2.808   3.077    0.000   0
-``sample_out[0]``        clk-to-out min  fast     1.207   1.145    -0.036  0
-``scan_out[0]``          clk-to-out      slow     3.360   3.612    0.002   0
+``pipe_rx_data[0]``      setup           slow     -1.686  -1.360   0.000   0
+``pipe_rx_data[0]``      hold            fast     0.826   0.944    0.000   0
+``pipe_tx_data[0]``      clk-to-out      slow     3.510   3.767    0.000   1
+``pipe_tx_data[0]``      clk-to-out min  fast     1.442   1.393    0.000   1
+``tl_tx_valid``          setup           slow     -1.885  -1.535   0.000   0
+``tl_tx_valid``          hold            fast     0.955   1.073    0.000   0
+``tl_rx_data[0]``        clk-to-out      slow     3.937   4.225    0.001   1
+``tl_rx_data[0]``        clk-to-out min  fast     1.646   1.588    0.000   1
+``ahb_haddr[0]``         setup           slow     0.014   0.388    0.000   0
+``ahb_haddr[0]``         hold            fast     0.710   0.848    0.000   0
+``ahb_hrdata[0]``        clk-to-out      slow     3.694   3.969    0.000   1
+``sample_in[0]``         setup           slow     -2.072  -1.709   0.000   0
+``sample_in[0]``         hold            fast     0.954   1.087    0.000   0
+``sample_out[0]``        clk-to-out      slow     3.091   3.365    0.001   0
+``sample_out[0]``        clk-to-out min  fast     1.276   1.243    0.000   0
+``scan_out[0]``          clk-to-out      slow     3.592   3.855    0.002   0
 =======================  ==============  =======  ======  =======  ======  =========
 
-Setup, hold and the latest clock-to-output agree with STA within 2 ps once
-the derates (0.12 to 0.27 ns at the slow corner, 0.05 to 0.11 ns at the fast
-corner), the uncertainty (3% of the
-period for setup, 50 ps for hold) and the ``sg13g2_buf_4`` driver on clock and
-data pins (-0.08 to +0.12 ns) are set aside. The earliest clock-to-output is
-the exception: the model has one table, the latest, and STA without derates
-gives 0.03 to 0.15 ns less. At the fast corner the earliest-arc model closes
-that gap. Written by the flow of release 1.1 on the routed database of run
-full9, it matched STA without derates within 1 ps at every compared output,
-where the latest model lay 0.031 to 0.072 ns above it. The scan inputs differ by 1.8 to 5.1 ns because
+Setup, hold and the latest clock-to-output agree with STA within 3 ps once
+the derates (0.12 to 0.24 ns at the slow corner, 0.05 to 0.10 ns at the fast
+corner), the uncertainty (3% of the period for setup, 50 ps for hold) and the
+``sg13g2_buf_4`` driver on clock and data pins (-0.07 to +0.11 ns) are set
+aside. The earliest clock-to-output is the exception at the slow and typical
+corners, whose models have one table, the latest. There STA without derates
+gives 0.04 to 0.16 ns less than the model. At the fast corner the
+earliest-arc model closes that gap. On run full11 it matched STA without
+derates within 1 ps at every compared output, where the latest model lay
+0.033 to 0.073 ns above it. The scan inputs differ by 1.7 to 5.0 ns because
 ``func`` bounds them by 7.2727 ns without clock latency, while the model turns
 that bound into a setup value against the clock.
 
@@ -393,21 +457,27 @@ Mode         ``test_mode``  ``scan_en``  Behaviour
 ===========  =============  ===========  =====================================
 
 Every flip-flop is scanned, in eight chains kept inside their domains, so no
-chain needs a lockup latch. The chains of run full9, counted on its final
-database by the floorplan rules, follow.
+chain needs a lockup latch. The chains of run full11, counted on its final
+netlist by the project's scan shift simulation, follow.
 
 =======  ======  ==========  ================  =================
 Chain    Clock   Registers   Input             Output
 =======  ======  ==========  ================  =================
-0 to 3   lclk    1,934 each  ``scan_in[0:3]``  ``scan_out[0:3]``
+0        lclk    1,957       ``scan_in[0]``    ``scan_out[0]``
+1        lclk    1,958       ``scan_in[1]``    ``scan_out[1]``
+2        lclk    1,957       ``scan_in[2]``    ``scan_out[2]``
+3        lclk    1,958       ``scan_in[3]``    ``scan_out[3]``
 4        cclk    937         ``scan_in[4]``    ``scan_out[4]``
 5, 6     cclk    938 each    ``scan_in[5:6]``  ``scan_out[5:6]``
 7        sclk    546         ``scan_in[7]``    ``scan_out[7]``
 =======  ======  ==========  ================  =================
 
-``scan_out`` shows the last register of each chain in every mode. A shift
-simulation through all eight chains passed on the final netlist of run full9.
-The SRAMs' delay pins ``A_DLY`` and ``B_DLY`` are tied to 1, as the kit's
+``scan_out`` shows the last register of each chain in every mode. The shift
+simulation passed on the final netlist of run full11. It shifts for 3,916
+``tclk`` cycles, twice the longest chain, and every one of the 11,189
+flip-flops held its bit, with no wrong or unknown bit at any ``scan_out``.
+The floorplan rules counted the same chains on the final database. The
+SRAMs' delay pins ``A_DLY`` and ``B_DLY`` are tied to 1, as the kit's
 datasheet asks.
 
 6.1 Memory test
@@ -465,25 +535,28 @@ The following are assumed by the block and must be checked at the chip
 level.
 
 * Hold at the PIPE outputs against the PHY. The block meets the PHY's 0.2 ns
-  hold in its own constraints (worst output hold of run full9 in ``func``,
-  fast corner: 0.135 ns, at ``sample_out[127]``), with one delay cell on each
-  data and K bit. At the fast corner the chip times hold from the
+  hold in its own constraints, with one delay cell on each data and K bit.
+  The sign-off command of run full11 measured the worst hold slack at the
+  PIPE outputs in ``func`` at the fast corner as 0.160 ns (at
+  ``pipe_tx_data[30]``), and 0.111 ns over all outputs (at
+  ``sample_out[269]``). At the fast corner the chip times hold from the
   earliest-arc model (section 4.3). The slow and typical models have only
   the latest clock-to-output, so a chip that times hold from them reads the
-  PIPE outputs up to 0.10 ns later than they can be at the slow corner,
-  before derates. At those corners time PIPE hold flat from the netlist and
-  SPEF, or subtract that margin.
+  compared PIPE data and K outputs up to 0.092 ns later than they can be at
+  the slow corner, before derates, and ``pipe_retrain`` 0.128 ns later. At
+  those corners time PIPE hold flat from the netlist and SPEF, or subtract
+  that margin.
 * ``pipe_retrain`` has no delay cell. Its earliest clock-to-output of run
-  full9 is 1.474 ns at the fast corner, from the clock pin.
+  full11 is 1.477 ns at the fast corner, from the clock pin.
 * The sample bus between its neighbours. The block holds exactly two register
   stages. The acquisition block must meet 4.0 ns and 0.3 ns at
   ``sample_in`` and the DMA block must accept ``sample_out`` 4.0 ns into the
   sclk period, both counted from the block's mean sclk arrival, with
   ``sclk`` delivered to all three blocks from one tree.
 * Clock arrival. The budgets count from the block's mean register arrival,
-  which was 2.337 (lclk), 2.354 (cclk) and 2.257 ns (sclk) after the clock
-  pins at the slow corner in run full9. The chip's trees to the PHY, the
-  fabric and the sample neighbours must account for it.
+  which was 2.265 (lclk), 2.320 (cclk) and 2.423 ns (sclk) after the clock
+  pins at the slow corner in run full11 (section 3.2). The chip's trees to
+  the PHY, the fabric and the sample neighbours must account for it.
 * Supply. TopMetal2 straps at 100 um per net, joined to every crossed
   TopMetal1 strap, as in section 2, and the sum of the chip's drop and the
   block's within the chip's budget.

@@ -312,12 +312,21 @@ Figures with a dash were not measured in that run.
      - 0
      - 0
      - 1.987 (67%)
+   * - ``full11``
+     - full10's route, three-round ECO stage of 631acc7
+     - GDS, views and two partial sign-off runs covering every check
+     - +0.352 sign-off setup
+     - 0.00 (sign-off setup)
+     - +0.033 slow, shift and capture; +0.052 fast (sign-off)
+     - 0
+     - 0
+     - 1.988 (67%)
 
 Records of the runs follow in ``place1.rst``, ``cts3.rst``,
 ``place5.rst`` to ``place14.rst``, ``cts4.rst``, ``route1.rst``, ``full1.rst``,
 ``full2.rst``, ``route2.rst``, ``full3.rst``, ``place15.rst``,
 ``place16.rst``, ``full4.rst``, ``full5.rst``, ``full6.rst``, ``eco6.rst``,
 ``full7.rst``, ``full8.rst``, ``full9.rst``, ``closure.rst``, ``cts5.rst``,
-``cts6.rst``, ``cts7.rst`` and ``full10.rst``. For the full runs the DRC column counts
+``cts6.rst``, ``cts7.rst``, ``full10.rst`` and ``full11.rst``. For the full runs the DRC column counts
 sign-off DRC markers. The cell area includes the seven SRAMs (0.600 mm2) unless
 stated, and the percentage is of the core.

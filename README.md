@@ -15,9 +15,9 @@ A built-in memory test (March C-, solid and checkerboard backgrounds) checks
 all seven SRAMs through their BIST ports from the ports `mbist_run`,
 `mbist_done` and `mbist_fail[6:0]`.
 
-![Routed layout, run full10](runs/full10_small.png)
+![Routed layout, run full11](runs/full11_small.png)
 
-The picture shows the routed block of run full10: the staging SRAMs in the
+The picture shows the routed block of run full11: the staging SRAMs in the
 north row and the upper middle row, the phase table below the east one, the
 replay SRAMs in the south row, the sample spine down the centre with its
 register arrays at the north and south edges, and the logic bands between the
@@ -159,7 +159,7 @@ the earliest arcs for hold (`nooksack_dll_fast_min.lib`), the SDC of the three m
 and the pin order. The text views are kept under `views/`, each with a header
 naming its generator, and every sign-off run compares them with the ones just
 built (`[[rebuilt]]` in `signoff/nooksack_dll.toml`). The committed views come
-from run full10 (commit a0ab646); release 1.0's are at commit c3f5f2f. `doc/integration.rst` gives the integration notes.
+from run full11 (commit 8bf08d0); release 1.0's are at commit c3f5f2f. `doc/integration.rst` gives the integration notes.
 
 ## Tools
 
@@ -177,7 +177,7 @@ OpenSTA, KLayout, Verilator, Icarus Verilog, SymbiYosys with ABC (for
 | `make ci` | the CI test command: sign-off lock, design, bench, mutants and coverage, the flow through placement, the early sign-off run, the floorplan and scan rules and the four-state reset simulation |
 | `make place` | synthesis, floorplan, scan, grid and placement into `build/nooksack_dll/` |
 | `make finish` | the clock tree, global route, detailed route, the ECO stage, fill and GDS after placement |
-| `make eco` | extraction of the routed block, repair on the extracted parasitics and incremental route (`flow/extract.tcl`, `flow/eco.tcl`) |
+| `make eco` | extraction of the routed block, then three rounds of repair on the extracted parasitics with an incremental route (two in `func`, one for hold at the input ports in `shift`; `flow/extract.tcl`, `flow/eco.tcl`) |
 | `make views` | the hand-off views |
 | `make signoff` | the views, the whole `signoff run` and the project's own scripts |
 | `make signoff-own` | the project's own scripts alone: scan shift, four-state reset simulation, clock skew, insertion and hold-cell share, floorplan rules |
