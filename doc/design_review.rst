@@ -346,9 +346,12 @@ mode changes and budgets, before its RTL was written.
      - the release verdict comes from one uninterrupted ``make signoff`` in
        a clean checkout at the release commit with an empty ``build/``,
        followed by ``signoff run --release`` on that build
-     - not yet run: run full10 was a closure run whose ECO stage was run
-       again after a change, so release 1.1 is not signed off until the
-       release run is made (README)
+     - release run at commit 8bf08d0 (``runs/release11.rst``): ``make
+       signoff`` uninterrupted from an empty build gave SIGNOFF FAIL on the
+       ``rtl`` check alone, and ``--release`` on the same build then gave
+       SIGNOFF PASS with 32 passed; the build equalled run full11 byte for
+       byte, and release 1.1 is not signed off until a release run passes
+       both
    * - F2
      - the delayed grant of R2 has no check that it never costs an idle link
        cycle at a VC switch
@@ -376,6 +379,7 @@ mode changes and budgets, before its RTL was written.
      - lesser
      - the release run is started ahead of other work, and the README
        states its length
-     - run full10: about 45 minutes to the end of global route, 43 minutes
-       of detailed route and 15 of the two-round ECO stage on 8 threads
-       (``runs/full10.rst``)
+     - release run: 2 hours 37 minutes for ``make signoff`` on 8 threads
+       (17 minutes to the end of global route, 36 of detailed route, 25 of
+       the three-round ECO stage, 63 of sign-off), started first in its
+       session (``runs/release11.rst``)

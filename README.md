@@ -28,57 +28,61 @@ rows.
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
 | 1.0 | c3f5f2f | the data link layer, layout of run full9 | SIGNOFF PASS, `--release` PASS (`runs/release1.rst`) |
-| 1.1 | not yet released | 1.0 and the memory test, in the outline and pins of 1.0 | not signed off: run full10 fails two sign-off items (below), and the release run from a clean checkout has not been made |
+| 1.1 | 8bf08d0 (candidate) | 1.0 and the memory test, in the outline and pins of 1.0, layout of the release run (identical to run full11) | not signed off: `make signoff` SIGNOFF FAIL on `rtl` alone, then `--release` SIGNOFF PASS on the same build (`runs/release11.rst`) |
 
-**Release 1.0 is signed off; release 1.1 is not.** Run full10 took the
-design with the memory test from a clean checkout of commit 3e416b6 to a
-routed, filled GDS. Its ECO stage was run again in the same checkout after the
-stage gained a second round (commit 4315f2e), so it is a closure run and not a
-release run. Its sign-off gave `SIGNOFF FAIL nooksack_dll: 27 passed; failed:
-rtl, slack, rebuilt, faults, record`. Rebuilt passed once the views of the
-run were committed (commit a0ab646), the fault entry is corrected, and
-`record` waits for a run with `--record`. Two misses remain: hold in the test
-modes at the north sample array (-0.011 ns, slow corner) and the register
-pairing of the `rtl` comparison (`runs/full10.rst`). The project's four own
-scripts passed on the same layout.
+**Release 1.0 is signed off; release 1.1 is not.** The release run of
+release 1.1 was made as planned: one uninterrupted `make signoff` from a
+clean checkout of commit 8bf08d0 with an empty `build/`, then `signoff run
+signoff/nooksack_dll.toml --release` on that build. It rebuilt the layout of
+run full11 byte for byte (`final.odb` and every committed view). `make
+signoff` gave `SIGNOFF FAIL nooksack_dll: 31 passed; failed: rtl` with the
+four own scripts passing, and `--release` then gave `SIGNOFF PASS
+nooksack_dll: 32 passed; not applicable: frozen, levels`. The one failed item,
+the sign-off's `rtl` comparison of the final netlist with the RTL, passed in
+the second run on the same inputs. In three of the four whole runs of
+release 1.1 it left the RTL as written after 33 to 42 minutes and judged a
+reduced reading whose merged registers do not pair with the netlist; every
+run of the check alone passed (`runs/release11.rst`). The procedure needs a
+pass of both runs, so a new release run is needed.
 
 ## Status
 
-The figures below come from run full10 (commits 3e416b6 and 4315f2e, record
-`runs/full10.rst`) unless the table names another run.
+The figures below come from the release run of release 1.1 (commit 8bf08d0,
+record `runs/release11.rst`), whose layout is identical to run full11's
+(`runs/full11.rst`), unless the table names another run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, func, slow corner (1.08 V, 125 C) | 0 ns | +0.352 ns | full10 | met |
-| Setup, func, typical / fast corner | 0 ns | +1.614 / +2.285 ns | full10 | met |
-| Setup and recovery, shift and capture, slow corner | 0 ns | +16.57 ns | full10 | met |
-| Hold, func, slow / typical / fast | 0 ns | +0.078 / +0.090 / +0.052 ns | full10 | met |
-| Hold, shift and capture, slow corner | 0 ns | -0.011 ns (8 endpoints, `sample_in` to the north sample array) | full10 | missed |
-| Hold, shift and capture, typical / fast | 0 ns | +0.090 / +0.052 ns | full10 | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (electrical 28 of 28) | full10 | met |
-| DRC, LVS, antenna | clean | pass, pass, pass | full10 | met |
-| RTL against the final netlist (`rtl`) | proved or random-equal | 2,716 registers and 2 outputs unproved, 356 registers unpaired | full10 | missed, cause not traced |
-| Static IR drop | under 3% | 0.152% | full10 | met |
-| Power, workload, typical corner | -- | 139.1 mW | full10 | estimate (no glitch power) |
-| Insertion delay, slow corner | under 2.7 ns | 2.663 ns (sclk) | full10, own script | met |
-| Skew per functional domain, slow | 0.6 ns | 0.547 ns (cclk) | full10, own script | met |
-| Skew on tclk, slow | 0.8 ns | 0.572 ns | full10, own script | met |
-| Hold-cell share | under 8% | 1.98% | full10, own script | met |
-| Scan shift, eight chains, final netlist | pass | pass, 11,189 flip-flops | full10, own script | met |
-| Control outputs after reset, four-state | no X | none | full10, own script | met |
-| Floorplan and scan rules | 47 rules | 47 pass | full10, own script | met |
-| Transmit / receive cycles per 256-byte TLP | 18 | 18.00 / 17.68 | bench `workload`, full10 sign-off | met |
-| Replay start | 12 link cycles | 9 | bench `replay`, full10 sign-off | met |
-| Idle cycles at a VC switch, with table accesses aimed at the deferral end | 0 | 0 | bench `vcswitch`, full10 sign-off | met |
-| Memory test length | 5,129 lclk cycles | 5,129 | bench `resets`, full10 sign-off | met |
+| Setup, func, slow corner (1.08 V, 125 C) | 0 ns | +0.352 ns | release run | met |
+| Setup, func, typical / fast corner | 0 ns | +1.613 / +2.285 ns | release run | met |
+| Setup and recovery, shift and capture, slow corner | 0 ns | +16.55 ns | release run | met |
+| Hold, func, slow / typical / fast | 0 ns | +0.118 / +0.089 / +0.052 ns | release run | met |
+| Hold, shift and capture, slow / typical / fast | 0 ns | +0.033 / +0.089 / +0.052 ns | release run | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (electrical 28 of 28) | release run | met |
+| DRC, LVS, antenna | clean | pass, pass, pass | release run | met |
+| RTL against the final netlist (`rtl`) | proved or random-equal | `--release`: 7 of 7, 11,279 of 11,283 registers proved, 4 points on 64 random runs; `make signoff`: failed after a change of reading | release run | met in `--release`, failed in `make signoff` |
+| Final netlist against synthesis (`equiv`) | proved | 6 of 6 | release run | met |
+| Static IR drop | under 3% | 0.152% (VSS) | release run | met |
+| Power, workload, typical corner | -- | 139.4 mW | release run | estimate (no glitch power) |
+| Insertion delay, slow corner | under 2.7 ns | 2.672 ns (sclk) | release run, own script | met |
+| Skew per functional domain, slow | 0.6 ns | 0.552 ns (cclk) | release run, own script | met |
+| Skew on tclk, slow | 0.8 ns | 0.582 ns | release run, own script | met |
+| Hold-cell share | under 8% | 2.05% | release run, own script | met |
+| Scan shift, eight chains, final netlist | pass | pass, 11,189 flip-flops | release run, own script | met |
+| Control outputs after reset, four-state | no X | none | release run, own script | met |
+| Floorplan and scan rules | 47 rules | 47 pass | release run, own script | met |
+| Transmit / receive cycles per 256-byte TLP | 18 | 18.00 / 17.68 | bench `workload`, release run | met |
+| Replay start | 12 link cycles | 9 | bench `replay`, release run | met |
+| Idle cycles at a VC switch, with table accesses aimed at the deferral end | 0 | 0 | bench `vcswitch`, release run | met |
+| Memory test length | 5,129 lclk cycles | 5,129 | bench `resets`, release run | met |
 | Memory test against planted faults | every case | 17 of 17 | `make mbist-faults` | met |
-| Bench runs, gate-level runs | all pass | 12 of 12 (18 items), gatesim 24 of 24 | full10 sign-off | met |
-| Coverage, lines / branches | 90% / 90% | 98.76% / 96.99% | full10 sign-off | met |
-| Mutants, all / control | 85% / 70% | 96.7% / 85.0% | full10 sign-off | met; survivors in `doc/verification.rst` |
-| Die area (outline of release 1.0) | at most 3,060,000 um2 | 3,059,389 um2 (2135.52 x 1432.62 um) | full10 | met |
-| Cells, buffers and ties aside | about 32,000 estimated; sign-off bar 96,000 | 54,015 | full10 sign-off size check | 69% above the estimate, reasons by unit in `doc/specification.rst` section 10 |
-| Utilization | 50 to 54% at the start | 52.2% at the start, 67% routed | full10 | met |
-| CI (`.ci/run`, empty HOME) | pass | 6 passed, 0 failed | clean clone at 4315f2e | met |
+| Bench runs, gate-level runs | all pass | 12 of 12 (18 items), gatesim 24 of 24 | release run | met |
+| Coverage, lines / branches | 90% / 90% | 98.76% / 96.99% | release run | met |
+| Mutants, all / control | 85% / 70% | 96.7% / 85.0% | release run | met; survivors in `doc/verification.rst` |
+| Die area (outline of release 1.0) | at most 3,060,000 um2 | 3,059,389 um2 (2135.52 x 1432.62 um) | release run | met |
+| Cells, buffers and ties aside | about 32,000 estimated; sign-off bar 96,000 | 54,015 | release run size check | 69% above the estimate, reasons by unit in `doc/specification.rst` section 10 |
+| Utilization | 50 to 54% at the start | 52.3% at the start, 67% routed | release run, own script and sign-off | met |
+| CI (`.ci/run`, empty HOME) | pass | 6 passed, 0 failed | clean clone at 924179f; later commits change only documents, run records and the pending list | met |
 
 ## Closed and open
 
@@ -89,35 +93,41 @@ outline and the release 1.0 pins with nine added ones (floorplan rules); the
 constraints and crossing entries of the new ports; the BIST clock pins on
 their functional clock nets (floorplan rule on the routed database); the
 earliest-arc fast model among the views; the R2 check at VC switches with
-aimed table accesses (no RTL change needed); the ECO stage in two rounds.
+aimed table accesses (no RTL change needed); the ECO stage in three rounds,
+whose last round closed hold in the test modes at the north sample array;
+the phase table's contents after a test, now specified (interface
+specification section 8.5) and read back by the bench; the release run from
+a clean checkout.
 
 Open:
 
-- Hold in `shift` and `capture` at the slow corner, -0.011 ns at eight
-  `sample_in` ports of the north sample array, because the sclk tree's spread
-  grew from 0.145 to 0.351 ns in this run's clock tree and the ECO stage
-  repairs hold in `func` only.
-- The sign-off's `rtl` comparison left 2,716 registers and two outputs
-  unproved with 356 registers unpaired; no counterexample was written and
-  the gate-level bench runs pass, but the cause has not been traced.
-- `runs/signoff.csv` still holds release 1.0's figures; the next full run
-  records them.
-- The release run of release 1.1 (one uninterrupted `make signoff` from a
-  clean checkout, then `--release`) has not been made. A full run takes about
-  three and a half hours on eight threads (run full10: 45 minutes to global
-  route, 43 minutes of detailed route, 15 of ECO, 20 of views, 90 of
-  sign-off).
+- Release 1.1 needs a release run in which both `make signoff` and
+  `--release` pass. In the release run at 8bf08d0 the `rtl` check failed in
+  the first and passed in the second on the same build; its verdict in a
+  whole run varies on identical inputs, and the check's output does not say
+  why (`runs/release11.rst`).
 - Mutant survivors 99, 100 and 104 of the control draw are argued by
   reasoning only (`doc/verification.rst`).
+- The [[fault]] entry (a stuck read bit of a replay SRAM wrapper) is caught
+  by the memory test in the `resets` run, and also by the `replay`,
+  `vcswitch`, `errors` and `nakgrant` runs, so it does not show the memory
+  test alone.
 - The four-state reset simulation runs on netlists only, because Icarus 13
   cannot compile several constructs of the RTL.
 - OpenROAD hold repair does not keep the setup of other paths through a pin
   that it delays (run full8); the flow relies on a tree that needs little
   crossing hold repair.
 
-`signoff/pending` is empty: the two misses above fail the sign-off
-outright rather than standing as open items, because each has a fix to try
-before the release run.
+## Release 1.1
+
+Release 1.1 adds the memory built-in self-test of the seven SRAMs (March C-
+with solid and checkerboard backgrounds through the kit's BIST ports, 5,129
+lclk cycles, ports `mbist_run`, `mbist_done` and `mbist_fail[6:0]`) to
+release 1.0, in its outline and with its pins unchanged. Its candidate commit
+is 8bf08d0. Its release run gave `SIGNOFF FAIL nooksack_dll: 31 passed;
+failed: rtl` for `make signoff`, with the own scripts 4 of 4, and `SIGNOFF
+PASS nooksack_dll: 32 passed; not applicable: frozen, levels` for
+`--release` on the same build (`runs/release11.rst`). It is not signed off.
 
 ## Release 1.0
 
@@ -169,6 +179,9 @@ PASS counts as signed off. The flow needs Yosys with `read_slang`, OpenROAD,
 OpenSTA, KLayout, Verilator, Icarus Verilog, SymbiYosys with ABC (for
 `make formal`) and rumur (for `make model` only), and the IHP SG13G2 kit in
 `$PDK_ROOT`.
+
+The verdict of the sign-off's `rtl` check in a whole run varies on identical
+inputs for release 1.1 (`runs/release11.rst`). `signoff/pending` is empty.
 
 ## Use
 
