@@ -99,7 +99,7 @@ release run, ``--release``             all             pass     2646 s
 The verdict of a whole run therefore varies on identical inputs, and neither
 the time-outs nor the load of other jobs on the machine explains it: no
 other job ran beside the failing ``make signoff`` run while its check ran,
-and the passing ``--release`` run shared the machine with CI. The check's output does not say why it
+and the passing ``--release`` run ran beside CI. The check's output does not say why it
 changes readings. The pending list stays empty, because a row under which
 the last whole run fails nothing must not stand, and a new release run is
 needed for a pass of both runs.
