@@ -110,8 +110,10 @@ This excludes two legal TLP forms: a 256-byte memory write with a 64-bit
 address and a digest (18 beats), and an atomic compare-and-swap of 9 or more
 doublewords (3 beats). The transaction layer must not send them. The beat
 count is taken from ``tl_tx_eop``; credits are taken from the header. A
-beat without ``tl_tx_sop`` outside a TLP breaks the protocol, and what the
-block does with it is not specified.
+beat without ``tl_tx_sop`` outside a TLP breaks the protocol. It is accepted
+like any other beat and dropped, with or without ``tl_tx_eop``. It never
+reaches the link, takes no credits and no staging space, and the TLPs before
+and after it are sent unchanged.
 
 The queue type follows from Fmt and Type.
 
