@@ -190,13 +190,14 @@ beyond the checks of section 1.1.
        lost once, LCRC, receive-status, invalid-lane and framing errors, lost,
        duplicated and EDB-nullified TLPs, DLLPs with a bad CRC (Ack, Nak and
        an UpdateFC that would open credits), Acks outside the window, Naks,
-       seven overlong TLPs each followed by a good one, ``pipe_phy_link_up``
-       falling while a 17-beat TLP is accepted
+       seven overlong TLPs each followed by a good one, stray beats on both
+       VCs, ``pipe_phy_link_up`` falling while a 17-beat TLP is accepted
      - no link up without InitFC, InitFC1 and InitFC2 sets 263 or 264 link
        cycles apart (section 1.5), every digest TLP on the link and on
        ``tl_rx``, ``RX_ERROR_COUNT`` at least 13 and cleared on read,
        ``IRQ_STATUS`` bit 2, no replay on a bad Nak, no overrun after a bad
-       UpdateFC, overlong TLPs accepted and never on the link, ``tl_dl_up``
+       UpdateFC, overlong TLPs accepted and never on the link, stray beats
+       accepted and dropped, ``tl_dl_up``
        and ``tl_vc_up`` low within 20 cclk cycles, the started TLP accepted
        to its last beat, room flags and ``tl_tx_ready`` low while the link is
        down, recovery
@@ -269,6 +270,15 @@ beyond the checks of section 1.1.
        has dropped
      - each queue holds exactly the TLPs that its credits leave unsent,
        delivery after release
+
+On each VC the ``errors`` run sends two stray beats (beats without
+``tl_tx_sop`` while no TLP is open) after a posted write, the first with
+``tl_tx_eop`` and the second without, and then TLPs on all three queues of
+that VC. Each stray beat must be accepted and must leave the link traffic,
+room flags and credits unchanged, and since one leaked beat of staging space
+would lower no flag, the run also stages 14 beats on VC0 posted with no
+credit left, where ``tl_tx_room[0]`` must stay high and fall after one more
+beat.
 
 1.4 Figures
 -----------
@@ -970,13 +980,13 @@ delays, so no simulation checks timing. Each bench run uses one seed.
   The VC1 sets, which TLPs on VC0 go ahead of, are not measured.
 * The link partner counts an Ack outside the window of sent TLPs as an error.
   The interface specification does not state this.
-* Protocol violations on ``tl_tx`` other than overlong TLPs are unspecified
-  and untested.
+* Protocol violations on ``tl_tx`` other than overlong TLPs and stray beats
+  are unspecified and untested.
 * No check can see an unknown ``scan_out``. The bench checks it in ``func``,
   but Verilator is a two-state simulator, and the four-state reset check
   leaves ``scan_out`` out because it carries each chain's last flop.
 * The room-flag lower bound of two largest TLPs (design review, case S1) is
-  not measured.
+  measured only on VC0 posted, by the stray beats of ``errors``.
 * The deferral bound of R2 is proved on ``tx_arbiter`` alone (section 4.3).
   No port shows whether a table access of the ``vcswitch`` run was deferred,
   so its bound of 16 cclk cycles is measured on accesses that may or may not

@@ -1296,6 +1296,130 @@ module nooksack_dll_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Stray beats on tl_tx
+  // ---------------------------------------------------------------
+  // On each VC a posted write, then one beat without tl_tx_sop with
+  // tl_tx_eop and one without, then TLPs on three queues. Each stray beat
+  // holds a complete one-beat posted write, so the scoreboard would name
+  // one that reached the link.
+  task automatic stray_beats();
+    tlp_packet normal [$];
+    tlp_packet strays [$];
+    tlp_packet packet;
+    logic [5:0] room_before;
+    int seq_before;
+    int sent_before;
+    int waited;
+    int low_cycles;
+
+    room_before = tl_tx_room;
+    seq_before = model().tx_next_seq;
+    for (int vc = 0; vc < 2; vc++) begin
+      waited = 0;
+      while (!u_tl_tx.idle() && waited < 400) begin
+        cclk_wait(1);
+        waited++;
+      end
+      normal.push_back(tx_tlp(K_MWR, vc, 8));
+      u_tl_tx.push(normal[$]);
+      for (int i = 0; i < 2; i++) begin
+        packet = tx_tlp(K_MWR, vc, 1);
+        packet.stray = 1;
+        packet.stray_eop = (i == 0);
+        strays.push_back(packet);
+        u_tl_tx.push(packet);
+      end
+      normal.push_back(tx_tlp(K_MWR, vc, 16));
+      u_tl_tx.push(normal[$]);
+
+      // Other queues only once both stray beats are taken
+      waited = 0;
+      while (strays[$].accept_time == 0 && waited < 400) begin
+        cclk_wait(1);
+        waited++;
+      end
+      normal.push_back(tx_tlp(K_CPLD, vc, 4));
+      normal.push_back(tx_tlp(K_MRD, vc, 1));
+      normal.push_back(tx_tlp(K_MWR, vc, 64));
+      for (int i = normal.size() - 3; i < normal.size(); i++)
+        u_tl_tx.push(normal[i]);
+    end
+    wait_quiet(4000, "2.2 stray");
+
+    // Strays taken, TLPs unchanged
+    foreach (strays[i])
+      check(strays[i].accept_time > 0, "2.2 stray", $sformatf("stray beat %04h on VC%0d with tl_tx_eop %0d never accepted",
+            strays[i].id, strays[i].vc, strays[i].stray_eop));
+    foreach (normal[i])
+      check(normal[i].seq >= 0, "2.2 stray", $sformatf("TLP %04h of queue %0d sent around stray beats never reached the link",
+            normal[i].id, normal[i].qidx));
+    check((model().tx_next_seq - seq_before + 4096) % 4096 == normal.size(), "2.2 stray",
+          $sformatf("%0d new TLPs on the link for %0d TLPs and %0d stray beats", (model().tx_next_seq - seq_before + 4096) % 4096,
+          normal.size(), strays.size()));
+    waited = 0;
+    while (tl_tx_room != room_before && waited < 100) begin
+      cclk_wait(1);
+      waited++;
+    end
+    check(tl_tx_room == room_before, "2.2 stray", $sformatf("tl_tx_room %02h after the stray beats, %02h before",
+          tl_tx_room, room_before));
+    wait_credits_back(3000, "2.2 stray credits");
+
+    // VC0 posted credits after the stray beats. Once the partner has
+    // returned every credit, four 256-byte writes spend exactly the 4 header
+    // and 64 data credits of this run, so a credit taken by a stray beat
+    // would hold the last one back.
+    waited = 0;
+    while ((u_partner.free_due.size() > 0 || u_partner.update_due[0]) && waited < 1000) begin
+      lclk_wait(1);
+      waited++;
+    end
+    lclk_wait(100);
+    u_partner.withheld[0] = 1;
+    sent_before = u_partner.new_tlp_id.size();
+    for (int i = 0; i < 4; i++)
+      send_tx(K_MWR, 0, 64);
+    waited = 0;
+    while (u_partner.new_tlp_id.size() - sent_before < 4 && waited < 2000) begin
+      lclk_wait(1);
+      waited++;
+    end
+    check(u_partner.new_tlp_id.size() - sent_before == 4, "2.2 stray credits",
+          $sformatf("%0d of 4 posted writes sent on the 4 header and 64 data credits of queue 0",
+          u_partner.new_tlp_id.size() - sent_before));
+
+    // A leak of one beat shows only at the flag's margin. With no header
+    // credit left, 14 staged beats leave the 48-beat region room for exactly
+    // two 17-beat TLPs, so the flag stays high, and one more beat lowers it.
+    send_tx(K_MWR, 0, 52);
+    waited = 0;
+    while (!u_tl_tx.idle() && waited < 200) begin
+      cclk_wait(1);
+      waited++;
+    end
+    cclk_wait(20);
+    low_cycles = 0;
+    repeat (20) begin
+      cclk_wait(1);
+      if (!tl_tx_room[0])
+        low_cycles++;
+    end
+    check(u_tl_tx.idle(), "2.2 stray staging", "14-beat posted write not accepted within 200 cycles");
+    check(low_cycles == 0, "2.2 stray staging",
+          $sformatf("tl_tx_room[0] low in %0d of 20 cycles with 14 of 48 beats staged", low_cycles));
+    send_tx(K_MWR, 0, 1);
+    waited = 0;
+    while (!u_tl_tx.idle() && waited < 200) begin
+      cclk_wait(1);
+      waited++;
+    end
+    cclk_wait(20);
+    check(!tl_tx_room[0], "2.3 room", "tl_tx_room[0] high with 15 of 48 beats staged");
+    u_partner.release_credits(0);
+    wait_quiet(3000, "2.2 stray staging");
+  endtask
+
+  // ---------------------------------------------------------------
   // Receive and DLLP errors
   // ---------------------------------------------------------------
   task automatic test_errors();
@@ -1372,6 +1496,7 @@ module nooksack_dll_tb;
     random_tx(10);
     wait_quiet(6000, "overlong TLP");
     check(model().tx_overlong == 7, "overlong TLP", $sformatf("%0d of 7 overlong TLPs accepted", model().tx_overlong));
+    stray_beats();
 
     // 4.4: the physical layer leaves L0 during traffic in both directions,
     // while a long TLP is being accepted on tl_tx

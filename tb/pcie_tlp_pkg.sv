@@ -236,6 +236,8 @@ package pcie_tlp_pkg;
     bit      may_vanish;
     bit      may_be_lost;
     bit      overlong;
+    bit      stray;
+    bit      stray_eop;
     bit      acked;
     bit      delivered;
 

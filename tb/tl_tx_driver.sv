@@ -29,6 +29,7 @@ module tl_tx_driver (
   realtime   last_accept_time;
   int        ready_low_run = 0;
   int        started_without_room = 0;
+  bit        stray_shown = 0;
 
   initial begin
     foreach (queue[q])
@@ -82,6 +83,7 @@ module tl_tx_driver (
       current = null;
       beat = 0;
       ready_low_run = 0;
+      stray_shown = 0;
     end else begin
       cycle++;
 
@@ -92,9 +94,11 @@ module tl_tx_driver (
           accepted[current.qidx]++;
           last_sop_time[current.qidx] = $realtime;
         end
+        if (stray_shown)
+          current.accept_time = $realtime;
         last_accept_time = $realtime;
         beat++;
-        if (tl_tx_eop)
+        if (tl_tx_eop || stray_shown)
           current = null;
       end
       if (ready_check && !tl_tx_ready)
@@ -118,15 +122,18 @@ module tl_tx_driver (
         end
       end
 
+      // A stray beat is one beat without tl_tx_sop, its eop set by the test
       if (current != null && (tl_tx_valid && !tl_tx_ready)) begin
         // hold the presented beat
       end else if (current != null && (gap_percent == 0 || $urandom_range(99, 0) >= gap_percent)) begin
+        stray_shown = current.stray;
         tl_tx_valid <= 1;
         tl_tx_data <= beat_data(current, beat);
-        tl_tx_sop <= (beat == 0);
-        tl_tx_eop <= (beat == current.beats - 1);
+        tl_tx_sop <= (beat == 0) && !current.stray;
+        tl_tx_eop <= current.stray ? current.stray_eop : (beat == current.beats - 1);
         tl_tx_vc <= current.vc;
       end else begin
+        stray_shown = 0;
         tl_tx_valid <= 0;
         tl_tx_sop <= 0;
         tl_tx_eop <= 0;
