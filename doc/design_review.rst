@@ -145,7 +145,8 @@ stood.
      - serious
      - flag high only while two largest TLPs fit in region and descriptor
        FIFO; regions resized
-     - bench ``credits``
+     - bench ``credits``; bound measured on VC0 posted by the stray beats
+       of bench ``errors``
    * - S2
      - after an lclk reset alone, flow-control initialization advertises
        buffer space that the transaction layer still holds
@@ -200,8 +201,10 @@ after the reset against the bound of seven in the interface specification
 (section 7.2). That bound includes the committed TLPs of the transmit back
 end, and the traffic of the run stays well below it, so a drain that starts a
 few cycles late would still pass this check. The room-flag rule of S1 is
-exercised by the ``credits`` run, but no check yet measures the flag against
-its lower bound of two largest TLPs. S6, R9 and R10 were measured on the
+exercised by the ``credits`` run. The ``errors`` run measures the flag
+against its lower bound of two largest TLPs on VC0 posted only, where 14
+staged beats with no credit left must keep ``tl_tx_room[0]`` high and one
+more beat must lower it. The other queues' bounds are not measured. S6, R9 and R10 were measured on the
 extracted route of run full2: the skew script passed in every mode and corner
 (largest skew 0.434 ns on cclk and on tclk, SRAM lead 0.145 to 0.197 ns),
 sign-off hold passed in every mode and corner (worst +0.0057 ns), including
@@ -346,12 +349,13 @@ mode changes and budgets, before its RTL was written.
      - the release verdict comes from one uninterrupted ``make signoff`` in
        a clean checkout at the release commit with an empty ``build/``,
        followed by ``signoff run --release`` on that build
-     - release run at commit 8bf08d0 (``runs/release11.rst``): ``make
-       signoff`` uninterrupted from an empty build gave SIGNOFF FAIL on the
-       ``rtl`` check alone, and ``--release`` on the same build then gave
-       SIGNOFF PASS with 32 passed; the build equalled run full11 byte for
-       byte, and release 1.1 is not signed off until a release run passes
-       both
+     - release run at commit 76dae6b (``runs/release12.rst``): ``make
+       signoff`` uninterrupted from an empty build gave SIGNOFF PASS with 32
+       passed and the four own scripts passing, and ``--release`` on the same
+       build gave SIGNOFF PASS with 32 passed; the build equalled run full11
+       byte for byte. The first release run at 8bf08d0
+       (``runs/release11.rst``) had failed the ``rtl`` check in ``make
+       signoff``
    * - F2
      - the delayed grant of R2 has no check that it never costs an idle link
        cycle at a VC switch
@@ -382,4 +386,5 @@ mode changes and budgets, before its RTL was written.
      - release run: 2 hours 37 minutes for ``make signoff`` on 8 threads
        (17 minutes to the end of global route, 36 of detailed route, 25 of
        the three-round ECO stage, 63 of sign-off), started first in its
-       session (``runs/release11.rst``)
+       session (``runs/release11.rst``); the second took 2 hours 44 minutes
+       and 58 minutes for ``--release`` (``runs/release12.rst``)

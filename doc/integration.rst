@@ -14,10 +14,10 @@ built.
 
 Every figure below names the run that measured it. The committed views and
 the figures come from run full11, the closure run of release 1.1 (its record
-is ``runs/full11.rst``). The release run of release 1.1 rebuilt the same
-layout byte for byte. Its ``make signoff`` failed the sign-off's ``rtl``
-check alone, and its ``--release`` run on the same build passed every check,
-so release 1.1 is not yet signed off (``runs/release11.rst``).
+is ``runs/full11.rst``). The release run of release 1.1 at commit 76dae6b
+rebuilt the same layout byte for byte, and both its ``make signoff`` and its
+``--release`` run gave SIGNOFF PASS, so release 1.1 is signed off
+(``runs/release12.rst``).
 
 1. Outline and pins
 ===================

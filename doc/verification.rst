@@ -592,6 +592,12 @@ cycles, 428 us of simulated time, with the memory test cases of section 1.6.
 The twelve runs took 2.8 s together (figure ``rtl_simulation_s``) against
 the 40 s allowed.
 
+Run so_stray, at commit 086e4ef with the stray beats of section 1.3, passed
+the bench check with 18 of 18 items. ``errors`` made 1456 checks in 10,345
+link cycles, with 7 discarded deliveries and 1 TLP lost to a reset, and the
+other eleven runs took the link cycles of so_all. Coverage in so_stray was
+98.76% of lines (3110 of 3149) and 96.99% of branches (1062 of 1095).
+
 2.2 Coverage
 ------------
 
@@ -663,18 +669,35 @@ Sign-off proved mutants 0, 93, 102 and 103 equivalent, set mutants 24 and 25
 drew a new mutant for each. Run so_verif gave the same scores and
 survivors.
 
-On the RTL of release 1.1 the draw moved, and runs so_bench_cov2 and so_all
-gave the results below. Mutant 104 is mutant 103 of full4, at the same place.
+On the RTL of release 1.1 the draw moved. Runs so_bench_cov2 and so_all, on
+the RTL of commit b05e1a9, gave the same scores as below, with survivors 0
+(all) and 99, 100 and 104 (control), numbered by their own draw. Both runs
+of the release run at 76dae6b (``runs/release12.rst``) and those of the
+first release run at 8bf08d0, on the final RTL of release 1.1 (with the
+``mbist_control`` change of commit 3e416b6), drew and judged the mutants
+below.
 
 =========  ======  ======  ======  =====  ===============
 Draw       Judged  Caught  Score   Bar    Survivors
 =========  ======  ======  ======  =====  ===============
-all        30      29      96.7%   85%    0
-control    20      17      85.0%   70%    99, 100, 104
+all        30      29      96.7%   85%    31
+control    20      17      85.0%   70%    99, 100, 103
 =========  ======  ======  ======  =====  ===============
 
-Sign-off proved mutant 93 equivalent and set mutants 26 (an SRAM enable
-pin) and 103 aside under its rule, without a proof. Mutant 5
+The release run proved mutants 0, 93 and 104 equivalent and set mutant 26
+(the read enable of a replay SRAM) aside under its rule, without a proof.
+Mutant 31 is mutant 30 of full4, mutant 103 is mutant 102 of 1247a2c and
+mutant 104 is mutant 103 of 1247a2c, each at the same place. Mutant 100
+survived because interface specification section 2.2 left a beat without
+``tl_tx_sop`` outside a TLP unspecified. The section now requires such a
+beat to be accepted and dropped, and the ``errors`` run sends stray beats
+since commit 086e4ef (section 1.3). Run so_stray, the bench, coverage and
+mutant checks of sign-off at that commit, caught mutant 100 in the
+``errors`` run and gave the control draw 18 of 20, 90.0%, with survivors 99
+and 103. The whole draw was unchanged.
+
+In so_all, sign-off had proved mutant 93 equivalent and set mutants 26 (an
+SRAM enable pin) and 103 aside under its rule, without a proof. Mutant 5
 (``u_mbist.mbist_fail[0]`` inverted in its own feedback ``mbist_fail |
 mismatch``) survived the first run on this RTL, so_bench_cov at commit
 f159e91, because the bench read ``mbist_fail`` only with ``mbist_done``
@@ -697,9 +720,9 @@ below. An explanation by reasoning is not a proof.
      - Change
      - Why no port sees it
      - Basis
-   * - 30
+   * - 31 (30 in full4)
      - ``'not'`` stuck at 1 in the logic of ``u_tx_lcrc.sequence_part_next``
-       (RTL of 7a3f91c)
+       (RTL of 7a3f91c and of the release run)
      - ``sequence_part_next`` is selected only for a start of TLP taken in
        the cycle right after a commit. ``tx_lcrc`` never takes one there. A
        single-beat TLP has at least three doublewords, so the wide-end rule
@@ -714,7 +737,7 @@ below. An explanation by reasoning is not a proof.
        cycle. Only the Ack and Nak window compare reads it, and in the first
        cycle after a reset no DLLP has been received, so no ``acknak_valid``
        is set.
-     - reasoning
+     - reasoning on b05e1a9, sign-off proof in the release run
    * - 99
      - ``g_desc[4].u_tx_desc_fifo.head_binary`` never reset
        (``rtl/tx_desc_fifo.sv:155``)
@@ -728,16 +751,18 @@ below. An explanation by reasoning is not a proof.
      - ``u_tx_ingress.open`` stuck at 1 in ``accepted & ~in_sop & open``
        (``rtl/tx_ingress.sv:272``)
      - The mutant differs only for a beat without ``tl_tx_sop`` outside a
-       TLP. The interface specification (section 2.2) leaves the outcome of
-       such a beat unspecified.
-     - reasoning
-   * - 102
+       TLP, which it writes into the staging region. Interface specification
+       section 2.2 left such a beat unspecified until commit 68415c2 and now
+       requires it to be dropped.
+     - caught by the stray beats of ``errors`` in so_stray
+   * - 103 (102 on 1247a2c)
      - ``u_tx_ingress.in_ready`` never reset (``rtl/tx_ingress.sv:72``),
-       survivor on 1247a2c
+       survivor on 1247a2c and in the release run
      - ``in_ready`` is used only together with ``in_valid``, which has the
        same reset, and during the reset it takes ``tl_tx_ready``, which is 0.
-     - reasoning on 1247a2c, sign-off proof in so_fn4 and full4
-   * - 103
+     - reasoning on 1247a2c and the release run, sign-off proof in so_fn4
+       and full4
+   * - 104 (103 on 1247a2c)
      - ``'!fifo_write_ready'`` inverted at ``rtl/rx_tlp_check.sv:575``,
        survivor on 1247a2c
      - The mutant lies in a dead branch, because ``tlp_class ==
@@ -745,7 +770,8 @@ below. An explanation by reasoning is not a proof.
        SBY (abc pdr, 3 s) on ``rx_align`` with ``rx_tlp_check``. A
        deliberately false property failed by BMC at step 8, so the proof
        setup can fail. The proof files are not in the repository.
-     - SBY proof on 1247a2c, sign-off proof in so_fn4 and full4
+     - SBY proof on 1247a2c, sign-off proof in so_fn4, full4 and the
+       release run
 
 4. Project checks
 =================

@@ -28,27 +28,29 @@ rows.
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
 | 1.0 | c3f5f2f | the data link layer, layout of run full9 | SIGNOFF PASS, `--release` PASS (`runs/release1.rst`) |
-| 1.1 | 8bf08d0 (candidate) | 1.0 and the memory test, in the outline and pins of 1.0, layout of the release run (identical to run full11) | not signed off: `make signoff` SIGNOFF FAIL on `rtl` alone, then `--release` SIGNOFF PASS on the same build (`runs/release11.rst`) |
+| 1.1 | 76dae6b | 1.0 and the memory test, in the outline and pins of 1.0, layout of the release run (identical to run full11) | SIGNOFF PASS, own scripts 4 of 4, `--release` PASS (`runs/release12.rst`) |
 
-**Release 1.0 is signed off; release 1.1 is not.** The release run of
-release 1.1 was made as planned: one uninterrupted `make signoff` from a
-clean checkout of commit 8bf08d0 with an empty `build/`, then `signoff run
-signoff/nooksack_dll.toml --release` on that build. It rebuilt the layout of
-run full11 byte for byte (`final.odb` and every committed view). `make
-signoff` gave `SIGNOFF FAIL nooksack_dll: 31 passed; failed: rtl` with the
-four own scripts passing, and `--release` then gave `SIGNOFF PASS
-nooksack_dll: 32 passed; not applicable: frozen, levels`. The one failed item,
-the sign-off's `rtl` comparison of the final netlist with the RTL, passed in
-the second run on the same inputs. In three of the four whole runs of
-release 1.1 it left the RTL as written after 33 to 42 minutes and judged a
-reduced reading whose merged registers do not pair with the netlist; every
-run of the check alone passed (`runs/release11.rst`). The procedure needs a
-pass of both runs, so a new release run is needed.
+**Release 1.0 and release 1.1 are signed off.** The release run of release
+1.1 was one uninterrupted `make signoff` from a clean checkout of commit
+76dae6b with an empty `build/`, then `signoff run signoff/nooksack_dll.toml
+--release` on that build. `make signoff` gave `SIGNOFF PASS nooksack_dll: 32
+passed; not applicable: frozen, levels` with the four own scripts passing,
+and `--release` gave the same verdict (`runs/release12.rst`). The layout is
+byte-identical to run full11's. A first release run at 8bf08d0, with the same
+stage inputs, had failed the sign-off's `rtl` check in `make signoff` alone
+(`runs/release11.rst`). That check's verdict in a whole run varies on
+identical inputs, for a reason that its output does not give.
+
+Commits after 76dae6b change no design or flow input. Interface
+specification section 2.2 now defines a beat without `tl_tx_sop` outside a
+TLP (accepted and dropped), and the bench's `errors` run checks it. That
+check is not part of the release run, and its figures below name their own
+run.
 
 ## Status
 
-The figures below come from the release run of release 1.1 (commit 8bf08d0,
-record `runs/release11.rst`), whose layout is identical to run full11's
+The figures below come from the release run of release 1.1 (commit 76dae6b,
+record `runs/release12.rst`), whose layout is identical to run full11's
 (`runs/full11.rst`), unless the table names another run.
 
 | Target | Limit | Measured | Run | State |
@@ -60,7 +62,7 @@ record `runs/release11.rst`), whose layout is identical to run full11's
 | Hold, shift and capture, slow / typical / fast | 0 ns | +0.033 / +0.089 / +0.052 ns | release run | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (electrical 28 of 28) | release run | met |
 | DRC, LVS, antenna | clean | pass, pass, pass | release run | met |
-| RTL against the final netlist (`rtl`) | proved or random-equal | `--release`: 7 of 7, 11,279 of 11,283 registers proved, 4 points on 64 random runs; `make signoff`: failed after a change of reading | release run | met in `--release`, failed in `make signoff` |
+| RTL against the final netlist (`rtl`) | proved or random-equal | 7 of 7 in both runs, 11,279 of 11,283 registers proved, 4 points on 64 random runs | release run | met |
 | Final netlist against synthesis (`equiv`) | proved | 6 of 6 | release run | met |
 | Static IR drop | under 3% | 0.152% (VSS) | release run | met |
 | Power, workload, typical corner | -- | 139.4 mW | release run | estimate (no glitch power) |
@@ -78,7 +80,7 @@ record `runs/release11.rst`), whose layout is identical to run full11's
 | Memory test against planted faults | every case | 17 of 17 | `make mbist-faults` | met |
 | Bench runs, gate-level runs | all pass | 12 of 12 (18 items), gatesim 24 of 24 | release run | met |
 | Coverage, lines / branches | 90% / 90% | 98.76% / 96.99% | release run | met |
-| Mutants, all / control | 85% / 70% | 96.7% / 85.0% | release run | met; survivors in `doc/verification.rst` |
+| Mutants, all / control | 85% / 70% | 96.7% / 85.0% (release run); 96.7% / 90.0% with the stray beats of commit 086e4ef | release run; run so_stray | met; survivors in `doc/verification.rst` |
 | Die area (outline of release 1.0) | at most 3,060,000 um2 | 3,059,389 um2 (2135.52 x 1432.62 um) | release run | met |
 | Cells, buffers and ties aside | about 32,000 estimated; sign-off bar 96,000 | 54,015 | release run size check | 69% above the estimate, reasons by unit in `doc/specification.rst` section 10 |
 | Utilization | 50 to 54% at the start | 52.3% at the start, 67% routed | release run, own script and sign-off | met |
@@ -86,7 +88,7 @@ record `runs/release11.rst`), whose layout is identical to run full11's
 
 ## Closed and open
 
-Closed for release 1.1: the memory test specified (interface specification
+Closed for release 1.1, which is signed off: the memory test specified (interface specification
 section 8, specification section 11), built and tested on good memories in
 the bench and on 17 planted faults (`make mbist-faults`, in CI); the fixed
 outline and the release 1.0 pins with nine added ones (floorplan rules); the
@@ -97,17 +99,19 @@ aimed table accesses (no RTL change needed); the ECO stage in three rounds,
 whose last round closed hold in the test modes at the north sample array;
 the phase table's contents after a test, now specified (interface
 specification section 8.5) and read back by the bench; the release run from
-a clean checkout.
+a clean checkout, in which both runs passed.
 
 Open:
 
-- Release 1.1 needs a release run in which both `make signoff` and
-  `--release` pass. In the release run at 8bf08d0 the `rtl` check failed in
-  the first and passed in the second on the same build; its verdict in a
-  whole run varies on identical inputs, and the check's output does not say
-  why (`runs/release11.rst`).
-- Mutant survivors 99, 100 and 104 of the control draw are argued by
-  reasoning only (`doc/verification.rst`).
+- The sign-off's `rtl` check fails in some whole runs and passes in others
+  on identical inputs: it failed in three of the six whole runs of release
+  1.1's layout and passed in both runs of the release run
+  (`runs/release12.rst`). Its output does not say why, so a later release
+  run may meet it again.
+- Mutant survivors 31 of the whole draw and 99 and 103 of the control draw
+  are argued by reasoning only. Survivor 100 of the release run is caught by
+  the stray beats that the `errors` run sends since commit 086e4ef
+  (`doc/verification.rst`, section 3).
 - The [[fault]] entry (a stuck read bit of a replay SRAM wrapper) is caught
   by the memory test in the `resets` run, and also by the `replay`,
   `vcswitch`, `errors` and `nakgrant` runs, so it does not show the memory
@@ -123,11 +127,13 @@ Open:
 Release 1.1 adds the memory built-in self-test of the seven SRAMs (March C-
 with solid and checkerboard backgrounds through the kit's BIST ports, 5,129
 lclk cycles, ports `mbist_run`, `mbist_done` and `mbist_fail[6:0]`) to
-release 1.0, in its outline and with its pins unchanged. Its candidate commit
-is 8bf08d0. Its release run gave `SIGNOFF FAIL nooksack_dll: 31 passed;
-failed: rtl` for `make signoff`, with the own scripts 4 of 4, and `SIGNOFF
-PASS nooksack_dll: 32 passed; not applicable: frozen, levels` for
-`--release` on the same build (`runs/release11.rst`). It is not signed off.
+release 1.0, in its outline and with its pins unchanged. Its release commit
+is 76dae6b. Its release run gave `SIGNOFF PASS nooksack_dll: 32 passed; not
+applicable: frozen, levels` for `make signoff`, with the own scripts 4 of 4,
+and the same verdict for `--release` on the same build
+(`runs/release12.rst`). Release 1.1 is signed off. The first release run, at
+8bf08d0 with the same stage inputs, failed the `rtl` check in `make signoff`
+(`runs/release11.rst`).
 
 ## Release 1.0
 
@@ -157,6 +163,7 @@ Changes since the freeze, each with its reason:
 | Commit | Unit | Reason |
 |---|---|---|
 | 527b42d, b05e1a9 | `mbist_control` (new), SRAM wrappers, `nooksack_dll`, `tx_fetch`, `replay_buffer`, `tx_arbiter` | release 1.0's integration notes: the seven SRAMs had their BIST inputs tied off and could not be tested in production; release 1.1 adds the memory test |
+| 3e416b6 | `mbist_control` | timing report of run cts7 after global route: -2.92 ns from `element[0]` through the up/down decode and two adders to `address[7]`; the direction and end of an element are now registered one step ahead |
 
 ## Hand-off views
 
@@ -181,7 +188,8 @@ OpenSTA, KLayout, Verilator, Icarus Verilog, SymbiYosys with ABC (for
 `$PDK_ROOT`.
 
 The verdict of the sign-off's `rtl` check in a whole run varies on identical
-inputs for release 1.1 (`runs/release11.rst`). `signoff/pending` is empty.
+inputs for release 1.1 (`runs/release11.rst`, `runs/release12.rst`).
+`signoff/pending` is empty.
 
 ## Use
 
