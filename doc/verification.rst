@@ -1008,6 +1008,12 @@ delays, so no simulation checks timing. Each bench run uses one seed.
   The interface specification does not state this.
 * Protocol violations on ``tl_tx`` other than overlong TLPs and stray beats
   are unspecified and untested.
+* Stray beats are sent only right after a posted write, on that write's VC
+  and without idle cycles. None follow a non-posted, completion or overlong
+  TLP, or come while a VC is down or around a reset. The exact staging and
+  credit checks after them cover VC0 posted alone, and since the completion
+  queues have unlimited credits in that run, a credit taken by a stray beat
+  there would not show.
 * No check can see an unknown ``scan_out``. The bench checks it in ``func``,
   but Verilator is a two-state simulator, and the four-state reset check
   leaves ``scan_out`` out because it carries each chain's last flop.
