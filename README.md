@@ -84,7 +84,7 @@ record `runs/release12.rst`), whose layout is identical to run full11's
 | Die area (outline of release 1.0) | at most 3,060,000 um2 | 3,059,389 um2 (2135.52 x 1432.62 um) | release run | met |
 | Cells, buffers and ties aside | about 32,000 estimated; sign-off bar 96,000 | 54,015 | release run size check | 69% above the estimate, reasons by unit in `doc/specification.rst` section 10 |
 | Utilization | 50 to 54% at the start | 52.3% at the start, 67% routed | release run, own script and sign-off | met |
-| CI (`.ci/run`, empty HOME) | pass | 6 passed, 0 failed | clean clone at 924179f; later commits change only documents, run records and the pending list | met |
+| CI (`.ci/run`, empty HOME) | pass | 6 passed, 0 failed | clean clone at 086e4ef, with the stray beats in the bench; later commits change only documents and run records | met |
 
 ## Closed and open
 
