@@ -105,6 +105,142 @@ proc stronger {master_name} {
     return ""
 }
 
+# Loads moved off hold cells. Global route repairs hold on its own clock
+# estimate, which reads the clock nets about 0.6 ns slower than the routed
+# tree and the skew between branches up to 0.3 ns larger (runs/cts8.rst),
+# so some of its delay cells are not needed on the routed tree, and one
+# that drives a hold-critical pin and a setup-critical one delays both
+# (run full13: 1 ns on the mbist address counter). For each hold cell on a
+# failing setup path, the path's next input pin is moved to the hold
+# cell's input net, or else the next one through further buffers, up to
+# the first cell that is not a buffer; where no move holds, the hold cell
+# is swapped for a faster delay cell or a buffer. A change stands only if the hold
+# slack on the extracted parasitics, with the crossings between cclk and
+# lclk timed as in the hold repair below, stays at least the margin. A moved
+# pin's net has no extracted wire to it in this session, so the hold that
+# is judged is no better than the routed one. A hold cell left without
+# loads is removed. Returns the nets whose wires must be routed again.
+proc bypass_hold_cells {margin} {
+    set block [ord::get_db_block]
+    foreach {from to} {cclk lclk lclk cclk} {
+        unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+        set_min_delay 0.0 -from [get_clocks $from] -to [get_clocks $to]
+    }
+    set pairs [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+        set names {}
+        foreach point [get_property $path points] {
+            lappend names [get_full_name [get_property $point pin]]
+        }
+        # Candidates after each hold cell: the next input pin on the path,
+        # then those after it through further buffers, up to the first
+        # input pin of a cell that is not a buffer
+        for {set i 0} {$i < [llength $names] - 1} {incr i} {
+            if {![regexp {^(hold\d+)/X$} [lindex $names $i] -> cell]} {
+                continue
+            }
+            set candidates {}
+            for {set j [expr {$i + 1}]} {$j < [llength $names]} {incr j 2} {
+                set pin_name [lindex $names $j]
+                set pin [get_pins -quiet $pin_name]
+                if {$pin eq ""} {
+                    break
+                }
+                lappend candidates $pin_name
+                set lib_cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $pin]]
+                if {$lib_cell eq "" || ![get_property $lib_cell is_buffer]} {
+                    break
+                }
+            }
+            if {![dict exists $pairs $cell]} {
+                dict set pairs $cell [list [get_property $path slack] $candidates]
+            }
+        }
+    }
+    set rerouted [dict create]
+    set moved 0
+    set swapped 0
+    set kept 0
+    dict for {cell entry} $pairs {
+        lassign $entry slack candidates
+        set inst [$block findInst $cell]
+        set in_net [[$inst findITerm A] getNet]
+        set done 0
+        foreach load $candidates {
+            set iterm [sta::sta_to_db_pin [get_pins $load]]
+            if {$iterm eq "NULL"} {
+                error "eco: $load is not an instance pin"
+            }
+            set old_net [$iterm getNet]
+            set before [get_property [get_pins $load] slack_min]
+            $iterm disconnect
+            $iterm connect $in_net
+            set after [get_property [get_pins $load] slack_min]
+            if {$after >= $margin} {
+                incr moved
+                puts [format "eco: moves %s before %s (setup %.3f ns; hold %.3f -> %.3f ns)" \
+                    $load $cell $slack $before $after]
+                dict set rerouted [$in_net getName] $in_net
+                dict set rerouted [$old_net getName] $old_net
+                set done 1
+                break
+            }
+            $iterm disconnect
+            $iterm connect $old_net
+            puts [format "eco: keeps %s behind %s (hold %.3f ns if moved)" $load $cell $after]
+        }
+        # Else the hold cell itself becomes the fastest cell of the list that
+        # keeps every path through it at the margin
+        if {!$done} {
+            set master [[$inst getMaster] getName]
+            set out_pin [get_pins $cell/X]
+            set before [get_property $out_pin slack_min]
+            foreach faster {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {
+                if {$faster eq $master} {
+                    break
+                }
+                replace_cell $cell $faster
+                set after [get_property $out_pin slack_min]
+                if {$after >= $margin} {
+                    puts [format "eco: swaps %s from %s to %s (setup %.3f ns; hold %.3f -> %.3f ns)" \
+                        $cell $master $faster $slack $before $after]
+                    set done 1
+                    incr swapped
+                    break
+                }
+                puts [format "eco: keeps %s as %s (hold %.3f ns as %s)" $cell $master $after $faster]
+                replace_cell $cell $master
+            }
+        }
+        if {!$done} {
+            incr kept
+        }
+    }
+    # Hold cells without loads
+    set removed 0
+    foreach cell [dict keys $pairs] {
+        set inst [$block findInst $cell]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set out_net [[$inst findITerm X] getNet]
+        if {$out_net ne "NULL" && [llength [$out_net getITerms]] == 1 && [llength [$out_net getBTerms]] == 0} {
+            dict unset rerouted [$out_net getName]
+            foreach iterm [$inst getITerms] {
+                $iterm disconnect
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $out_net
+            incr removed
+        }
+    }
+    foreach {from to} {cclk lclk lclk cclk} {
+        set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
+    puts "eco: [dict size $pairs] hold cells on failing setup paths, $moved loads moved, $swapped hold cells made faster, $kept kept as they were, $removed removed"
+    return [dict values $rerouted]
+}
+
 # Design repair would judge each net on its own wire estimate again, so
 # the drivers of the violating nets are sized up instead, one drive step
 # a round, until no pin of their nets is over its limit. The extracted
@@ -161,6 +297,11 @@ if {$eco_mode eq "func"} {
     set left [violating_pins]
     puts "eco: [llength $left] pins over their limits after sizing"
 
+    # Before setup repair, so that sizing sees the paths without the delay
+    # cells that they no longer need. The margin lies 0.02 ns above the hold
+    # repair's, since the moved pins' wires are routed again.
+    set bypass_nets [bypass_hold_cells [expr {$eco(hold_margin) + 0.02}]]
+
     # Setup by sizing, pin swaps and cloning only, on the extracted parasitics.
     # This session reads setup up to 0.2 ns worse than sign-off, so a small
     # margin is enough.
@@ -179,6 +320,7 @@ if {$eco_mode eq "func"} {
         set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
     }
 } else {
+    set bypass_nets {}
     # Test round: the input ports only. Register-to-register hold in shift
     # and capture rests on the same tree as in func and passed at sign-off
     # in run full10; the ports are timed against another reference there.
@@ -220,7 +362,7 @@ foreach inst $changed {
     puts $change_file [format "  %-28s %-22s -> %s" $name $old [[$inst getMaster] getName]]
 }
 
-if {[llength $changed] > 0 || $removed > 0} {
+if {[llength $changed] > 0 || $removed > 0 || [llength $bypass_nets] > 0} {
     set_placement_padding -global -left 0 -right 0
     detailed_placement
     foreach inst [$block getInsts] {
@@ -239,6 +381,9 @@ if {[llength $changed] > 0 || $removed > 0} {
                 dict set nets [$net getName] $net
             }
         }
+    }
+    foreach net $bypass_nets {
+        dict set nets [$net getName] $net
     }
     foreach net [dict values $nets] {
         set wire [$net getWire]
