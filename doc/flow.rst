@@ -956,7 +956,27 @@ with a pin over its slew or capacitance limit, one drive step a round for at
 most four rounds. The extracted wire of a net stays valid while only its
 driver changes, so each round is judged on extracted parasitics. Design
 repair is not used here, because it judges each net on its own wire estimate
-again. Hold is then repaired with a 0.03 ns margin at both corners, with the
+again.
+
+Global route repairs hold on its own estimate of the clock nets, which
+reads them about 0.6 ns slower than the routed tree, with up to 0.3 ns more
+skew between branches (``runs/cts8.rst``). Some of its delay cells are
+therefore not needed on the routed tree, and a delay cell that drives a
+hold-critical pin and a setup-critical one delays both: in run full13 a
+1 ns delay cell after bit 0 of the memory test's address counter fed the
+counter too, and global route read -2.19 ns of setup on it. Before setup
+repair, each ``func`` round therefore takes every hold cell on a failing
+setup path and moves the path's next input pin to the cell's input net, or
+else the next one past further buffers up to the first cell that is not a
+buffer. Where no move keeps hold, the hold cell becomes the fastest of a
+2x buffer and the two smaller delay cells that does. A change stands only
+if the hold slack on the extracted parasitics, with the crossings between
+cclk and lclk timed as below, stays at least 0.05 ns; a moved pin has no
+extracted wire in that session, so its hold is read no better than routed.
+A hold cell left without loads is removed. Setup is then repaired by
+sizing, pin swaps and cloning only, with a 0.05 ns margin.
+
+Hold is then repaired with a 0.03 ns margin at both corners, with the
 crossings between cclk and lclk held to a minimum delay of zero as at global
 route, because tclk clocks both sides in ``shift`` and ``capture``. Run full7
 missed hold there by 0.025 ns at the phase table's data pins, whose SRAM
