@@ -105,6 +105,101 @@ proc stronger {master_name} {
     return ""
 }
 
+# Delay cells of the clock tree on branches that the routed tree makes
+# late. The clock stage pads early branches from placement estimates, but
+# routed, the root nets of the register trees take detours around the SRAMs
+# and through the logic bands, and in run full13 the padded branches under
+# the root's north-east and south-east arms reached 2.834 ns, over the
+# specification's 2.7 ns insertion target. Each delay cell of the register
+# trees whose latest sink, on the extracted parasitics at the slow corner
+# with the late derate, lies over the limit is swapped one step at a time
+# for the next faster cell of the list, which is no wider, until that sink
+# is at the limit or the cell is a buffer (a 2x buffer, the clock stage's
+# fastest pad, stays). The SRAM clock delay cells,
+# which set the SRAMs' lead, are left as they are.
+proc clock_sinks {inst} {
+    set sinks {}
+    set queue [list $inst]
+    while {[llength $queue] > 0} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach output [$current getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$output getNet] getITerms] {
+                if {[$load isOutputSignal]} {
+                    continue
+                }
+                set next [$load getInst]
+                set master [[$next getMaster] getName]
+                if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] ||
+                    [string match sg13g2_*lgcp_* $master]} {
+                    lappend queue $next
+                } else {
+                    set pin [get_pins -quiet "[$next getName]/[[$load getMTerm] getName]"]
+                    if {$pin eq ""} {
+                        error "eco: no timing pin for [$next getName]/[[$load getMTerm] getName]"
+                    }
+                    lappend sinks $pin
+                }
+            }
+        }
+    }
+    return $sinks
+}
+proc latest {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival < 1e6 && $arrival > $worst} {
+            set worst $arrival
+        }
+    }
+    return $worst
+}
+proc trim_clock_pads {limit} {
+    set faster {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
+    set swapped 0
+    set late 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![regexp {^[lcs]clk_pad\d+$} $name]} {
+            continue
+        }
+        set sinks [clock_sinks $inst]
+        set before [latest $sinks]
+        if {$before <= $limit} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        set index [lsearch -exact $faster $master]
+        if {$master eq "sg13g2_buf_2"} {
+            # the fastest pad cell of the clock stage; a faster buffer is wider
+            incr late
+            continue
+        }
+        if {$index < 0} {
+            error "eco: clock delay cell $name is a $master, which is not in the list"
+        }
+        set worst $before
+        while {$worst > $limit && $index < [llength $faster] - 1} {
+            incr index
+            replace_cell $name [lindex $faster $index]
+            set worst [latest $sinks]
+        }
+        if {[lindex $faster $index] ne $master} {
+            incr swapped
+            puts [format "eco: swaps clock delay cell %s from %s to %s (%d sinks, latest %.3f -> %.3f ns)" \
+                $name $master [lindex $faster $index] [llength $sinks] $before $worst]
+        }
+        if {$worst > $limit} {
+            incr late
+        }
+    }
+    puts "eco: $swapped clock delay cells made faster, $late still with a sink over [format %.3f $limit] ns"
+}
+
 # Loads moved off hold cells. Global route repairs hold on its own clock
 # estimate, which reads the clock nets about 0.6 ns slower than the routed
 # tree and the skew between branches up to 0.3 ns larger (runs/cts8.rst),
@@ -247,6 +342,11 @@ proc bypass_hold_cells {margin} {
 # wire of a net stays valid while only its driver changes.
 global_route -start_incremental
 if {$eco_mode eq "func"} {
+    # First, so that the repairs below see the tree as it will be. The limit
+    # lies 0.05 ns under the target, since the swapped cells' nets are
+    # routed again, and tclk reaches the same trees through the muxes.
+    trim_clock_pads 2.65
+
     set unfixed {}
     set sizing_rounds 4
     set eco_buffer sg13g2_buf_8
