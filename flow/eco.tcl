@@ -336,67 +336,73 @@ proc bypass_hold_cells {margin} {
     return [dict values $rerouted]
 }
 
+global_route -start_incremental
+
+# First, so that the repairs below see the tree as it will be. The limit
+# lies 0.05 ns under the target, since the swapped cells' nets are routed
+# again, and tclk reaches the same trees through the muxes.
+if {$eco_mode eq "func"} {
+    trim_clock_pads 2.65
+}
+
 # Design repair would judge each net on its own wire estimate again, so
 # the drivers of the violating nets are sized up instead, one drive step
 # a round, until no pin of their nets is over its limit. The extracted
-# wire of a net stays valid while only its driver changes.
-global_route -start_incremental
-if {$eco_mode eq "func"} {
-    # First, so that the repairs below see the tree as it will be. The limit
-    # lies 0.05 ns under the target, since the swapped cells' nets are
-    # routed again, and tclk reaches the same trees through the muxes.
-    trim_clock_pads 2.65
-
-    set unfixed {}
-    set sizing_rounds 4
-    set eco_buffer sg13g2_buf_8
-    set buffered [dict create]
-    for {set round 1} {$round <= $sizing_rounds} {incr round} {
-        set pins [violating_pins]
-        if {[llength $pins] == 0} {
-            break
-        }
-        set drivers [dict create]
-        foreach pin_name $pins {
-            set driver [driver_of $pin_name]
-            dict set drivers [get_full_name $driver] $driver
-        }
-        set unfixed {}
-        dict for {name driver} $drivers {
-            set master_name [get_property $driver ref_name]
-            set bigger [stronger $master_name]
-            if {$bigger ne "" && $bigger ni $synth(dont_use)} {
-                puts "eco: round $round sizes $name from $master_name to $bigger"
-                replace_cell $name $bigger
-                continue
-            }
-
-            # A driver without a stronger twin gets a buffer beside it, which
-            # drives the net's loads
-            set net [get_nets -of_objects [lindex [get_pins -of_objects $driver -filter "direction == output"] 0]]
-            set location [[sta::sta_to_db_inst $driver] getLocation]
-            set x [expr {[lindex $location 0] / 1000.0}]
-            set y [expr {[lindex $location 1] / 1000.0}]
-            # The extracted wire stays on the driver's side of the new buffer in
-            # this session, so a driver is buffered once and judged again only
-            # by the extraction after the route
-            if {[dict exists $buffered $name]} {
-                lappend unfixed $name
-                continue
-            }
-            dict set buffered $name 1
-            puts "eco: round $round buffers the net of $name ($master_name) with $eco_buffer"
-            set index [dict size $buffered]
-            insert_buffer -buffer_cell $eco_buffer -net [get_full_name $net] -location [list $x $y] \
-                -buffer_name ${round_to}_buffer_$index -net_name ${round_to}_net_$index
-        }
-        if {[llength $unfixed] == [dict size $drivers]} {
-            break
-        }
+# wire of a net stays valid while only its driver changes. The test round
+# sizes too, since it reads the parasitics after the last func round's
+# repairs, which can load a net past its limit (six pins at 1.01 ns in the
+# first try of run full14).
+set unfixed {}
+set sizing_rounds 4
+set eco_buffer sg13g2_buf_8
+set buffered [dict create]
+for {set round 1} {$round <= $sizing_rounds} {incr round} {
+    set pins [violating_pins]
+    if {[llength $pins] == 0} {
+        break
     }
-    set left [violating_pins]
-    puts "eco: [llength $left] pins over their limits after sizing"
+    set drivers [dict create]
+    foreach pin_name $pins {
+        set driver [driver_of $pin_name]
+        dict set drivers [get_full_name $driver] $driver
+    }
+    set unfixed {}
+    dict for {name driver} $drivers {
+        set master_name [get_property $driver ref_name]
+        set bigger [stronger $master_name]
+        if {$bigger ne "" && $bigger ni $synth(dont_use)} {
+            puts "eco: round $round sizes $name from $master_name to $bigger"
+            replace_cell $name $bigger
+            continue
+        }
 
+        # A driver without a stronger twin gets a buffer beside it, which
+        # drives the net's loads
+        set net [get_nets -of_objects [lindex [get_pins -of_objects $driver -filter "direction == output"] 0]]
+        set location [[sta::sta_to_db_inst $driver] getLocation]
+        set x [expr {[lindex $location 0] / 1000.0}]
+        set y [expr {[lindex $location 1] / 1000.0}]
+        # The extracted wire stays on the driver's side of the new buffer in
+        # this session, so a driver is buffered once and judged again only
+        # by the extraction after the route
+        if {[dict exists $buffered $name]} {
+            lappend unfixed $name
+            continue
+        }
+        dict set buffered $name 1
+        puts "eco: round $round buffers the net of $name ($master_name) with $eco_buffer"
+        set index [dict size $buffered]
+        insert_buffer -buffer_cell $eco_buffer -net [get_full_name $net] -location [list $x $y] \
+            -buffer_name ${round_to}_buffer_$index -net_name ${round_to}_net_$index
+    }
+    if {[llength $unfixed] == [dict size $drivers]} {
+        break
+    }
+}
+set left [violating_pins]
+puts "eco: [llength $left] pins over their limits after sizing"
+
+if {$eco_mode eq "func"} {
     # Before setup repair, so that sizing sees the paths without the delay
     # cells that they no longer need. The margin lies 0.02 ns above the hold
     # repair's, since the moved pins' wires are routed again.
