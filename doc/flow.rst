@@ -958,6 +958,20 @@ driver changes, so each round is judged on extracted parasitics. Design
 repair is not used here, because it judges each net on its own wire estimate
 again.
 
+Each ``func`` round first checks the insertion delay of the register trees
+on the extracted parasitics at the slow corner with the late derate. The
+clock stage pads early branches with delay cells planned from placement
+estimates, but routed, the root nets of the register trees detour around
+the SRAMs, and in run full13 the padded branches became the late ones, up to
+2.834 ns against the specification's 2.7 ns. A delay cell whose latest
+sink lies over 2.65 ns is swapped one step at a time for the next faster
+cell that is no wider (``sg13g2_dlygate4sd3_1``, ``sd2_1``, ``sd1_1``, then
+``sg13g2_buf_4``) until that sink is at 2.65 ns. The margin of 0.05 ns
+covers the new route of the swapped cells' nets and ``tclk``, which reaches
+the same trees through the clock muxes. In run full14 the first round
+swapped 37 cells and insertion fell to 2.663 ns (lclk) and 2.672 ns (tclk).
+The SRAM clock delay cells, which set the SRAMs' lead, are left alone.
+
 Global route repairs hold on its own estimate of the clock nets, which
 reads them about 0.6 ns slower than the routed tree, with up to 0.3 ns more
 skew between branches (``runs/cts8.rst``). Some of its delay cells are
@@ -993,7 +1007,10 @@ reads hold up to 0.03 ns worse than sign-off does, which costs a few extra
 hold cells.
 
 The stage runs three rounds, each on the database and parasitics of the one
-before (``eco1``, ``eco2``, ``eco``). The second ``func`` round repairs what
+before (``eco1``, ``eco2``, ``eco``). Every round, the test round included,
+sizes the drivers of nets over their slew or capacitance limit first, since
+the repairs of the last ``func`` round can load a net that its own sizing had
+passed (six pins at 1.01 ns in a first try of run full14). The second ``func`` round repairs what
 the first round's legalization and incremental route cost, which the first
 round cannot see. In run full10 one net rerouted by the first round came out
 with a 1.0 ns slew, and setup fell from +0.143 to -0.231 ns. The third round

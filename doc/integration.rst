@@ -12,12 +12,12 @@ corners, the constraints of its three modes and the pin order, all written by
 kept under ``views/``, and every sign-off run compares them with the ones just
 built.
 
-Every figure below names the run that measured it. The committed views and
-the figures come from run full11, the closure run of release 1.1 (its record
-is ``runs/full11.rst``). The release run of release 1.1 at commit 76dae6b
-rebuilt the same layout byte for byte, and both its ``make signoff`` and its
-``--release`` run gave SIGNOFF PASS, so release 1.1 is signed off
-(``runs/release12.rst``).
+Every figure below names the run that measured it. The committed views come
+from run full14 (``runs/full14.rst``), the layout of the RTL mends after
+release 1.1, whose LEF abstract and pin list are identical to those of run
+full11, the layout of release 1.1 (``runs/full11.rst``). Section 3.2 was
+measured on run full14. The other figures come from run full11 and were not
+measured again on run full14.
 
 1. Outline and pins
 ===================
@@ -193,29 +193,30 @@ taken from late arrivals alone because every path check removes the derate
 of the shared part of the tree (clock reconvergence pessimism removal), so
 a late arrival against an early one would count that derate as skew.
 
-The table below was measured on run full11 before this method, with
-parasitics at nominal RC and each sink midway between its early and late
-arrival, so it understates the insertion. The sign-off hold report of the
-same run has ``tclk`` at ``u_sample_pipe.stage_north[76]`` at 2.840 ns in
-``shift`` and ``capture`` at the slow corner, over the specification's
-2.7 ns. The figures follow, in ns.
+The table below was measured this way on run full14. Every clock meets
+the specification's 2.7 ns of insertion and its skew limit (0.6 ns on the
+functional clocks, 0.8 ns on ``tclk``). The figures follow, in ns.
 
 ======================  =======  =====  =========  =====  =====  =========  =====  =========
 Mode                    Corner   Clock  Registers  SRAMs  Mean   Insertion  Skew   SRAM lead
 ======================  =======  =====  =========  =====  =====  =========  =====  =========
-``func``                slow     lclk   7,830      7      2.265  2.482      0.452  0.107
-``func``                slow     cclk   2,813      4      2.320  2.644      0.552  0.178
-``func``                slow     sclk   546        0      2.423  2.672      0.472  none
-``func``                typical  lclk   7,830      7      1.495  1.671      0.320  0.069
-``func``                typical  cclk   2,813      4      1.542  1.731      0.359  0.108
-``func``                typical  sclk   546        0      1.591  1.748      0.304  none
-``func``                fast     lclk   7,830      7      1.050  1.201      0.256  0.041
-``func``                fast     cclk   2,813      4      1.094  1.201      0.233  0.063
-``func``                fast     sclk   546        0      1.108  1.206      0.195  none
-``shift``, ``capture``  slow     tclk   11,189     11     2.272  2.610      0.582  0.136
-``shift``, ``capture``  typical  tclk   11,189     11     1.503  1.707      0.366  0.084
-``shift``, ``capture``  fast     tclk   11,189     11     1.054  1.198      0.258  0.048
+``func``                slow     lclk   7,839      7      2.513  2.663      0.417  0.129
+``func``                slow     cclk   2,889      4      2.551  2.648      0.391  0.238
+``func``                slow     sclk   546        0      2.461  2.558      0.193  none
+``func``                typical  lclk   7,839      7      1.636  1.749      0.301  0.070
+``func``                typical  cclk   2,889      4      1.659  1.756      0.306  0.146
+``func``                typical  sclk   546        0      1.555  1.618      0.132  none
+``func``                fast     lclk   7,839      7      1.133  1.237      0.237  0.035
+``func``                fast     cclk   2,889      4      1.143  1.233      0.239  0.093
+``func``                fast     sclk   546        0      1.047  1.089      0.092  none
+``shift``, ``capture``  slow     tclk   11,274     11     2.514  2.672      0.462  0.166
+``shift``, ``capture``  typical  tclk   11,274     11     1.634  1.757      0.343  0.095
+``shift``, ``capture``  fast     tclk   11,274     11     1.121  1.235      0.275  0.054
 ======================  =======  =====  =========  =====  =====  =========  =====  =========
+
+Release 1.1's layout (run full11) missed the insertion target: its sign-off
+hold report has ``tclk`` at ``u_sample_pipe.stage_north[76]`` at 2.840 ns
+in ``shift`` and ``capture`` at the slow corner.
 
 The sign-off command of run full11 measured the port registers of each domain
 within 0.276 ns of their domain's mean arrival in ``func`` (limit 0.5 ns) and

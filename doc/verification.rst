@@ -984,6 +984,26 @@ mutant checks of sign-off at that commit, caught mutant 100 in the
 ``errors`` run and gave the control draw 18 of 20, 90.0%, with survivors 99
 and 103. The whole draw was unchanged.
 
+On the mended RTL of commit f51bc96 the draw moved again. The sign-off's
+bench, coverage and mutant checks at commit 0719118 (run so_mends, ``make
+ci-function`` on 4 cores, 8,156 s) drew and judged the mutants below, with
+98.79% of lines and 97.09% of branches covered and every bench item passing.
+
+=========  ======  ======  ======  =====  =========
+Draw       Judged  Caught  Score   Bar    Survivors
+=========  ======  ======  ======  =====  =========
+all        30      29      96.7%   85%    0
+control    20      19      95.0%   70%    100
+=========  ======  ======  ======  =====  =========
+
+It proved mutants 93 and 105 equivalent and set mutants 26 (the read enable
+of a replay SRAM) and 104 (``u_tx_ingress.in_ready`` never reset) aside
+under its rule, without a proof. Survivor 0 is the ``window_end`` mutant of
+release 1.1's draw, which the release run proved equivalent and so_mends
+did not, and survivor 100 is mutant 99 of release 1.1's draw. Both are
+explained in the table below. The whole sign-off run of run full14 judges
+the same draw.
+
 In so_all, sign-off had proved mutant 93 equivalent and set mutants 26 (an
 SRAM enable pin) and 103 aside under its rule, without a proof. Mutant 5
 (``u_mbist.mbist_fail[0]`` inverted in its own feedback ``mbist_fail |
@@ -1019,14 +1039,15 @@ below. An explanation by reasoning is not a proof.
      - reasoning
    * - 0
      - ``u_replay_buffer.window_end`` never reset
-       (``rtl/replay_buffer.sv:535``), RTL of release 1.1
+       (``rtl/replay_buffer.sv:535`` in release 1.1, line 579 on f51bc96)
      - While ``link_up_sequence`` is low, which it is from the reset until
        the data link is up, ``window_end`` is loaded with 0x3F in every
        cycle. Only the Ack and Nak window compare reads it, and in the first
        cycle after a reset no DLLP has been received, so no ``acknak_valid``
        is set.
-     - reasoning on b05e1a9, sign-off proof in the release run
-   * - 99
+     - reasoning on b05e1a9 and on f51bc96 (survivor of so_mends),
+       sign-off proof in the release run
+   * - 99 (100 in so_mends)
      - ``g_desc[4].u_tx_desc_fifo.head_binary`` never reset
        (``rtl/tx_desc_fifo.sv:155``)
      - ``read_clear`` in ``tx_fetch`` resets to 1 with the same lclk reset

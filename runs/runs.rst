@@ -365,12 +365,33 @@ Figures with a dash were not measured in that run.
      - --
      - 1.988 (67%)
 
+   * - ``full13``
+     - 0719118 (RTL of f51bc96, clock stage of ``cts8.rst``), empty build;
+       ECO stage of add9a38
+     - GDS; sign-off stopped after 84 minutes
+     - -0.043 setup (clock tree); -2.188 (global route); -2.434 (routed,
+       extracted); +0.073 (ECO)
+     - --
+     - +0.235 slow, +0.054 fast (global route); +0.151 slow (ECO)
+     - 0
+     - 0 router markers
+     - 2.000 (67%)
+   * - ``full14``
+     - ee5ed4d, run full13's route
+     - GDS, views, sign-off
+     - +0.073 (ECO, extracted)
+     - --
+     - +0.109 slow (ECO, extracted)
+     - 0
+     - FULL14_DRC
+     - 2.000 (67%)
+
 Records of the runs follow in ``place1.rst``, ``cts3.rst``,
 ``place5.rst`` to ``place14.rst``, ``cts4.rst``, ``route1.rst``, ``full1.rst``,
 ``full2.rst``, ``route2.rst``, ``full3.rst``, ``place15.rst``,
 ``place16.rst``, ``full4.rst``, ``full5.rst``, ``full6.rst``, ``eco6.rst``,
 ``full7.rst``, ``full8.rst``, ``full9.rst``, ``closure.rst``, ``cts5.rst``,
-``cts6.rst``, ``cts7.rst``, ``full10.rst``, ``full11.rst``, ``release11.rst``, ``release12.rst``, ``cts8.rst`` and ``full12.rst``, and the bench
+``cts6.rst``, ``cts7.rst``, ``full10.rst``, ``full11.rst``, ``release11.rst``, ``release12.rst``, ``cts8.rst``, ``full12.rst``, ``full13.rst`` and ``full14.rst``, and the bench
 measurement of ``workload_vc.rst``. For the full runs the DRC column counts
 sign-off DRC markers. The cell area includes the seven SRAMs (0.600 mm2) unless
 stated, and the percentage is of the core.
