@@ -15,9 +15,9 @@ A built-in memory test (March C-, solid and checkerboard backgrounds) checks
 all seven SRAMs through their BIST ports from the ports `mbist_run`,
 `mbist_done` and `mbist_fail[6:0]`.
 
-![Routed layout, run full11](runs/full11_small.png)
+![Routed layout, run full14](runs/full14_small.png)
 
-The picture shows the routed block of run full11: the staging SRAMs in the
+The picture shows the routed block of run full14: the staging SRAMs in the
 north row and the upper middle row, the phase table below the east one, the
 replay SRAMs in the south row, the sample spine down the centre with its
 register arrays at the north and south edges, and the logic bands between the
@@ -28,94 +28,94 @@ rows.
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
 | 1.0 | c3f5f2f | the data link layer, layout of run full9 | SIGNOFF PASS, `--release` PASS (`runs/release1.rst`) |
-| 1.1 | 76dae6b | 1.0 and the memory test, in the outline and pins of 1.0, layout of the release run (identical to run full11) | SIGNOFF PASS, own scripts 4 of 4, `--release` PASS (`runs/release12.rst`) |
+| 1.1 | 76dae6b | 1.0 and the memory test, in the outline and pins of 1.0, layout of the release run (identical to run full11) | SIGNOFF PASS, own scripts 4 of 4, `--release` PASS (`runs/release12.rst`); misses the insertion-delay target |
+| mends of 1.1 | ee5ed4d | 1.1 with the RTL, constraint and flow mends below, in the outline and pins of 1.1, layout of run full14 | sign-off run in progress: 22 checks passed so far, none failed; own scripts 4 of 4 (`runs/full14.rst`) |
 
-**Release 1.0 and release 1.1 passed the sign-off command, but release 1.1
-misses the insertion-delay target, so it is not signed off** (see Open
-below). The release run of release
-1.1 was one uninterrupted `make signoff` from a clean checkout of commit
-76dae6b with an empty `build/`, then `signoff run signoff/nooksack_dll.toml
---release` on that build. `make signoff` gave `SIGNOFF PASS nooksack_dll: 32
-passed; not applicable: frozen, levels` with the four own scripts passing,
-and `--release` gave the same verdict (`runs/release12.rst`). The layout is
-byte-identical to run full11's. A first release run at 8bf08d0, with the same
-stage inputs, had failed the sign-off's `rtl` check in `make signoff` alone
-(`runs/release11.rst`). That check's verdict in a whole run varies on
+Release 1.0 and release 1.1 passed the sign-off command. Release 1.1 is not
+signed off, because the project's clock script, measured at the sign-off's
+slow-corner parasitics with the late derate, puts its insertion delay at
+2.84 to 2.94 ns against 2.7 ns. The release run of release 1.1 was one
+uninterrupted `make signoff` from a clean checkout of commit 76dae6b with an
+empty `build/`, then `signoff run signoff/nooksack_dll.toml --release` on
+that build (`runs/release12.rst`). A first release run at 8bf08d0, with the
+same stage inputs, had failed the sign-off's `rtl` check in `make signoff`
+alone (`runs/release11.rst`). That check's verdict in a whole run varies on
 identical inputs, for a reason that its output does not give.
 
 ## Mends after release 1.1
 
-The RTL, constraint and flow mends below follow release 1.1. The RTL of
-commit f51bc96 holds all of them, and none of them is in a signed-off
-build.
+The mends below follow release 1.1. The RTL of commit f51bc96 (with a
+comment change in 0a8482e) holds all RTL mends. Run full13 laid it out from
+an empty build at commit 0719118 (`runs/full13.rst`), and run full14 took
+full13's route through the ECO stage of commit ee5ed4d (`runs/full14.rst`).
+The whole sign-off run on run full14 (`make signoff-tool SIGNOFF_FLAGS=--record`, 12 cores, at commit 787fdce) had passed 22 checks and failed none when this README was written: lock, rebuilt (9 of 9), design, placement, size, structure, antenna, grid, equiv, crossings, bench, parasitics, electrical, corners, slack, lvs, coverage, exceptions, clocks, constrained, sdc and macros, with frozen not applicable. Its drc, rtl, gatesim, mutants, power, ir, routing, goals, faults and record checks were still running, so the mends are not signed off yet. The project's own scripts passed 4 of 4 on the same build.
 
 | Area | Mend | Test |
 |---|---|---|
 | replay timer (`replay_buffer`) | an Ack that met the timer's expiry left the timer stopped for good; a timeout in the cycle a pass read its last TLP stopped the transmitter; a Nak just after a timeout counted as a second replay. A replay now stays pending, and merges further requests, until its pass has read its first TLP, and the timer restarts only with the first TLP of the pass (interface specification, section 4.6) | `replay` run, timer cases (verification document, section 1.10) |
+| replay timer, merged timeout (`replay_buffer`, f51bc96) | a timeout merged into a pending replay left the timer at its limit and started a counted replay of its own | `replay` run, pass cases |
 | phase-table read-ahead (`tx_arbiter`) | a deferred AHB table access that took the read-ahead's slot in a phase-change cycle cost an idle link cycle at a VC switch; the entry read ahead is now kept | `vcswitch` run, random table reads during weight-1 phases (section 1.8); formal property |
 | flow-control initialization (`dl_control`, `rx_tlp_check`) | a TLP received in FC_INIT2 now sets FI2 of its VC | `datacredits` run (section 1.9) |
 | link configuration (`dl_control`, `rx_credit`, `rx_egress`, `rx_fifo`) | `RX_CREDITn`, `VC1_TC_MAP` and `CONTROL.VC1_ENABLE` are taken once, as the data link leaves DL_Inactive, and held through a cclk reset; `tl_rx_vc` comes from the held map | `datacredits` and `cclkreset` runs (section 1.9) |
 | timer words and table words (`ahb_regs`, `nooksack_dll`) | `REPLAY_TIMEOUT` and `ACK_LATENCY` cross to lclk as whole words by a toggle handshake; the phase-table access words and read data have no reset | crossing entries in `signoff/nooksack_dll.toml` (not visible in RTL simulation) |
-| hand-off SDC (`flow/views.tcl`) | each mode's view is written from that mode's full constraints, with uncertainty and derates | `rebuilt` check after the next layout run |
+| hand-off SDC (`flow/views.tcl`) | each mode's view is written from that mode's full constraints, with uncertainty and derates | `rebuilt` check, 9 of 9 on run full14's views |
 | insertion measurement (`tests/clock/skew.tcl`) | insertion is timed at the sign-off slow-corner parasitics (maximum RC) with the late derate, and skew is the spread of late arrivals | own clock script |
-| clock tree (`flow/cts.tcl`) | delay cells planned from slow-corner delays, upper tree levels kept to one side of the spine, mux root buffers beside the muxes (`runs/cts8.rst`) | own clock script |
-| replay timer, merged timeout (`replay_buffer`, f51bc96) | a timeout merged into a pending replay left the timer at its limit and started a counted replay of its own | `replay` run, pass cases |
+| clock tree (`flow/cts.tcl`, `flow/eco.tcl`) | delay cells planned from slow-corner delays, upper tree levels kept to one side of the spine, mux root buffers beside the muxes (`runs/cts8.rst`); on the routed database, delay cells of branches later than 2.65 ns are swapped for faster ones (run full14: 37 cells) | own clock script: insertion 2.672 ns at most |
+| ECO hold cells (`flow/eco.tcl`) | setup-critical loads are moved off the hold cells that global route placed on its pessimistic clock estimate, where the extracted hold allows (run full13: 1 ns on the memory test's address counter) | ECO stage reports, sign-off slack |
 
-On the RTL of f51bc96 the twelve bench runs pass, built with
-`BENCH_OPT=-O0` (verification document, section 1.10), and each new test
-failed on the RTL of release 1.1. The four-state reset simulation (`make
-ci-reset`) passed 4 of 4 on the synthesized netlist of commit 0a8482e. The
-sign-off command has not judged this RTL beyond its `lock` and `design`
-checks (both passed): its bench, mutants and coverage were not run on it, so the scores
-below are those of release 1.1's RTL. One layout run of the mends, run
-full12 (`runs/full12.rst`), reached global route with no overflow and -0.315
-ns of setup on the flow's estimate, against -0.368 ns for a rebuild of
-release 1.1's layout at the same stage (release 1.1 itself reached +0.352 ns
-at sign-off after its ECO stage). Its RTL lacks f51bc96 and its detailed route did not
-finish. The layout pass that holds every mend, its views and `make signoff`
-are still to run, so the figures below are release 1.1's unless a row names
-another run.
+Each new test failed on the RTL of release 1.1. No ECO script or patch of
+release 1.1 was dropped: the three ECO rounds of `flow/eco.tcl` run in
+every layout, the two new steps included.
 
 ## Status
 
-The figures below come from the release run of release 1.1 (commit 76dae6b,
-record `runs/release12.rst`), whose layout is identical to run full11's
-(`runs/full11.rst`), unless the table names another run.
+The figures below come from run full14 and the whole sign-off run on it at
+commit 787fdce (`runs/full14.rst`), unless the table names another run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, func, slow corner (1.08 V, 125 C) | 0 ns | +0.352 ns | release run | met |
-| Setup, func, typical / fast corner | 0 ns | +1.613 / +2.285 ns | release run | met |
-| Setup and recovery, shift and capture, slow corner | 0 ns | +16.55 ns | release run | met |
-| Hold, func, slow / typical / fast | 0 ns | +0.118 / +0.089 / +0.052 ns | release run | met |
-| Hold, shift and capture, slow / typical / fast | 0 ns | +0.033 / +0.089 / +0.052 ns | release run | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (electrical 28 of 28) | release run | met |
-| DRC, LVS, antenna | clean | pass, pass, pass | release run | met |
-| RTL against the final netlist (`rtl`) | proved or random-equal | 7 of 7 in both runs, 11,279 of 11,283 registers proved, 4 points on 64 random runs | release run | met |
-| Final netlist against synthesis (`equiv`) | proved | 6 of 6 | release run | met |
-| Static IR drop | under 3% | 0.152% (VSS) | release run | met |
-| Power, workload, typical corner | -- | 139.4 mW | release run | estimate (no glitch power) |
-| Insertion delay, slow corner, 5% OCV | under 2.7 ns | 2.840 ns (tclk at `u_sample_pipe.stage_north[76]`, sign-off hold report) | release run | missed, in `signoff/pending` |
-| Skew per functional domain, slow | 0.6 ns | 0.650 ns (cclk), maximum RC, late arrivals (0.552 ns at nominal RC, midpoint of early and late arrival, release run) | ECO database of de76be7, own script | missed, in `signoff/pending` |
-| Skew on tclk, slow | 0.8 ns | 0.653 ns, maximum RC, late arrivals | ECO database of de76be7, own script | met |
-| Hold-cell share | under 8% | 2.05% | release run, own script | met |
-| Scan shift, eight chains, final netlist | pass | pass, 11,189 flip-flops | release run, own script | met |
-| Control outputs after reset, four-state | no X | none | release run, own script | met |
-| Floorplan and scan rules | 47 rules | 47 pass | release run, own script | met |
-| Transmit / receive cycles per 256-byte TLP (transmit on VC1 and on the workload mix, three TLPs in four on VC1) | 18 | 18.00 / 17.68; transmit on VC0 alone 42.88 (one such TLP in flight, specification section 4.1) | bench `workload`, release run; `runs/workload_vc.rst` | met on VC1 |
-| Replay start | 12 link cycles | 9 | bench `replay`, release run | met |
-| Idle cycles at a VC switch, with table accesses aimed at the deferral end | 0 | 0 | bench `vcswitch`, release run | met |
-| Memory test length | 5,129 lclk cycles | 5,129 | bench `resets`, release run | met |
-| Memory test against planted faults | every case | 17 of 17 | `make mbist-faults` | met |
-| Bench runs, gate-level runs | all pass | 12 of 12 (18 items), gatesim 24 of 24 | release run | met |
-| Coverage, lines / branches | 90% / 90% | 98.76% / 96.99% | release run | met |
-| Mutants, all / control | 85% / 70% | 96.7% / 85.0% (release run); 96.7% / 90.0% with the stray beats of commit 086e4ef | release run; run so_stray | met; survivors in `doc/verification.rst` |
-| Die area (outline of release 1.0) | at most 3,060,000 um2 | 3,059,389 um2 (2135.52 x 1432.62 um) | release run | met |
-| Cells, buffers and ties aside | about 32,000 estimated; sign-off bar 96,000 | 54,015 | release run size check | 69% above the estimate, reasons by unit in `doc/specification.rst` section 10 |
-| Utilization | 50 to 54% at the start | 52.3% at the start, 67% routed | release run, own script and sign-off | met |
-| CI (`.ci/run`, empty HOME) | pass | 6 passed, 0 failed at 086e4ef | clean clone at 086e4ef; not run on the mends after release 1.1 | open for the mends |
+| Setup, func, slow corner (1.08 V, 125 C) | 0 ns | +0.257 ns | full14 sign-off | met |
+| Setup, func, typical / fast corner | 0 ns | +1.561 / +2.242 ns | full14 sign-off | met |
+| Setup and recovery, shift and capture, slow corner | 0 ns | +16.04 ns | full14 sign-off | met |
+| Hold, func, slow / typical / fast | 0 ns | +0.135 / +0.095 / +0.046 ns | full14 sign-off | met |
+| Hold, shift and capture, slow / typical / fast | 0 ns | +0.135 / +0.095 / +0.046 ns | full14 sign-off | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | electrical 28 of 28 | full14 sign-off | met |
+| DRC, LVS, antenna | clean | running, pass (12 of 12), pass | full14 sign-off | DRC running; LVS and antenna met |
+| RTL against the final netlist (`rtl`) | proved or random-equal | running | full14 sign-off | running |
+| Final netlist against synthesis (`equiv`) | proved | 6 of 6 | full14 sign-off | met |
+| Static IR drop | under 3% | running | full14 sign-off | running |
+| Power, workload, typical corner | -- | running | full14 sign-off | estimate (no glitch power) |
+| Insertion delay, slow corner, maximum RC, 5% OCV | under 2.7 ns | 2.663 lclk, 2.648 cclk, 2.558 sclk, 2.672 ns tclk | full14, own script | met |
+| Skew per functional domain, slow | 0.6 ns | 0.417 lclk, 0.391 cclk, 0.193 ns sclk | full14, own script | met |
+| Skew on tclk, slow | 0.8 ns | 0.462 ns | full14, own script | met |
+| Hold-cell share | under 8% | 2.31% (1,981 cells) | full14, own script | met |
+| Scan shift, eight chains, final netlist | pass | pass, 11,274 flip-flops | full14, own script | met |
+| Control outputs after reset, four-state | no X | none | full14, own script | met |
+| Floorplan and scan rules | 47 rules | 47 pass | full14, own script | met |
+| Transmit / receive cycles per 256-byte TLP (transmit on VC1 and on the workload mix, three TLPs in four on VC1) | 18 | 18.00 / 17.69; transmit on VC0 alone 42.88 (one such TLP in flight, specification section 4.1) | bench `workload`, full14 sign-off; `runs/workload_vc.rst` | met on VC1 |
+| Replay start | 12 link cycles | 9 | bench `replay`, full14 sign-off | met |
+| Idle cycles at a VC switch, with random table reads during weight-1 phases | 0 | 0 | bench `vcswitch`, full14 sign-off | met |
+| Memory test length | 5,129 lclk cycles | 5,129 | bench `resets`, full14 sign-off | met |
+| Memory test against planted faults | every case | 17 of 17 | `make mbist-faults` in CI at 0719118 | met |
+| Bench runs, gate-level runs | all pass | 12 of 12 (18 items), gatesim running | full14 sign-off | bench met; gate-level running |
+| Coverage, lines / branches | 90% / 90% | coverage 3 of 3 (98.79% / 97.09% in run so_mends at 0719118) | full14 sign-off | met |
+| Mutants, all / control | 85% / 70% | 96.7% / 95.0%, survivors 0 and 100 (`doc/verification.rst`, section 3) | 96.7% / 95.0%, survivors 0 and 100 (`doc/verification.rst`, section 3)_RUN | 96.7% / 95.0%, survivors 0 and 100 (`doc/verification.rst`, section 3)_STATE |
+| Die area (outline of release 1.0) | at most 3,060,000 um2 | 3,059,389 um2 (2135.52 x 1432.62 um) | full14 sign-off | met |
+| Cells, buffers and ties aside | about 32,000 estimated; sign-off bar 96,000 | size 2 of 2 (count in `runs/full14.rst` once recorded) | full14 size check | over the estimate, reasons by unit in `doc/specification.rst` section 10 |
+| Utilization | 50 to 54% at the start | 52.5% at the start, 67% routed | full14, own script and flow | met |
+| CI (`.ci/run`, empty HOME) | pass | passed at 0719118 (the mended RTL, function step included) | CI | not run on the commits of run full14 |
+
 
 ## Closed and open
+
+Closed for the mends after release 1.1: the eleven defects of release 1.1
+in the table above, each RTL mend with a directed test that fails on the
+RTL of release 1.1; the func hand-off view with the constraints'
+uncertainties and derates; the insertion measurement at the sign-off's
+slow-corner parasitics with the late derate, and insertion under 2.7 ns on
+every clock on the layout of run full14, with skew met. The documents
+describe the mended design (the interface specification's section 4.6
+gives the replay timer's points and the pending period).
 
 Closed for release 1.1: the memory test specified (interface specification
 section 8, specification section 11), built and tested on good memories in
@@ -124,45 +124,32 @@ outline and the release 1.0 pins with nine added ones (floorplan rules); the
 constraints and crossing entries of the new ports; the BIST clock pins on
 their functional clock nets (floorplan rule on the routed database); the
 earliest-arc fast model among the views; the R2 check at VC switches with
-aimed table accesses (no RTL change needed); the ECO stage in three rounds,
-whose last round closed hold in the test modes at the north sample array;
-the phase table's contents after a test, now specified (interface
-specification section 8.5) and read back by the bench; the release run from
-a clean checkout, in which both runs passed.
+aimed table accesses (no RTL change needed); the phase table's contents
+after a test, now specified (interface specification section 8.5) and read
+back by the bench.
 
 Open:
 
-- The mends after release 1.1 have no layout and no sign-off yet: the layout
-  pass of the RTL of f51bc96 with the new clock stage, its views and `make
-  signoff` must run next. The sign-off's bench, mutants and coverage have
-  not judged the new RTL and tests, so new mutant survivors may appear.
-- Insertion delay misses 2.7 ns at the slow corner with 5% OCV: the
-  sign-off hold report of the release run has `tclk` reaching
-  `u_sample_pipe.stage_north[76]` at 2.840 ns in shift and capture (2.705 ns
-  without the late derate). The own clock script had read 2.672 ns because
-  it timed nominal RC and took each sink midway between its early and late
-  arrival. It now times the sign-off's slow-corner parasitics and late
-  arrivals (`doc/integration.rst`, section 3.2), and on the ECO database of
-  de76be7 it reads sclk 2.943, cclk 2.918, tclk 2.880 and lclk 2.732 ns,
-  with 0.650 ns of cclk skew against 0.6 ns. The clock stage was changed
-  after that run. On the same placement, routed and extracted before the
-  ECO stage, the new tree gave lclk 2.632, cclk 2.597, sclk 2.496 and tclk
-  2.577 ns, with at most 0.531 ns of skew (`runs/cts8.rst`). Both misses
-  stand in `signoff/pending` until a full layout run shows the new tree.
-- The committed func view (`views/nooksack_dll_func.sdc`) carries no clock
-  uncertainty and no derates, because the views were written after the
-  model comparison had taken them off. The generator now writes each view
-  straight from its mode's constraints, and the committed views are written
-  again from the next layout run.
-
+- The whole sign-off run on run full14 has not finished: drc, rtl, gatesim,
+  mutants, power, ir, routing, goals, faults and record were still running
+  when this was written, so the mends are not signed off yet.
+- CI (`.ci/run` in a clean clone) has not run on the commits of run full14;
+  it last passed at commit 0719118, whose function step judged the mended
+  RTL (bench 18 of 18, coverage 98.79% / 97.09%, mutants 96.7% / 95.0%).
+- Global route times the clock nets on a fitted estimate that reads them
+  about 0.6 ns slower than the routed tree, with larger skew between
+  branches, so its hold repair places delay cells that the routed tree does
+  not need, and the clock stage's delay cells are planned on placement
+  estimates that the routed root nets exceed. The ECO stage corrects both
+  on extracted parasitics (run full14), which costs routed-database changes
+  that a better estimate would avoid.
 - The sign-off's `rtl` check fails in some whole runs and passes in others
   on identical inputs: it failed in three of the six whole runs of release
   1.1's layout and passed in both runs of the release run
-  (`runs/release12.rst`). Its output does not say why, so a later release
-  run may meet it again.
-- Mutant survivors 31 of the whole draw and 99 and 103 of the control draw
-  are argued by reasoning only. Survivor 100 of the release run is caught by
-  the stray beats that the `errors` run sends since commit 086e4ef
+  (`runs/release12.rst`). Its output does not say why, so a later run may
+  meet it again.
+- Mutant survivors 0 of the whole draw and 100 of the control draw of the
+  mended RTL (both reset-removal mutants) are argued by reasoning only
   (`doc/verification.rst`, section 3).
 - The [[fault]] entry (a stuck read bit of a replay SRAM wrapper) is caught
   by the memory test in the `resets` run, and also by the `replay`,
@@ -171,8 +158,8 @@ Open:
 - The four-state reset simulation runs on netlists only, because Icarus 13
   cannot compile several constructs of the RTL.
 - OpenROAD hold repair does not keep the setup of other paths through a pin
-  that it delays (run full8); the flow relies on a tree that needs little
-  crossing hold repair.
+  that it delays (run full8, run full13); the ECO stage now moves such
+  loads where the extracted hold allows.
 
 ## Release 1.1
 
@@ -183,7 +170,8 @@ release 1.0, in its outline and with its pins unchanged. Its release commit
 is 76dae6b. Its release run gave `SIGNOFF PASS nooksack_dll: 32 passed; not
 applicable: frozen, levels` for `make signoff`, with the own scripts 4 of 4,
 and the same verdict for `--release` on the same build
-(`runs/release12.rst`). Release 1.1 misses the insertion-delay target (see Open). The first release run, at
+(`runs/release12.rst`). Release 1.1 misses the insertion-delay target
+(2.84 ns on tclk in its sign-off hold report). The first release run, at
 8bf08d0 with the same stage inputs, failed the `rtl` check in `make signoff`
 (`runs/release11.rst`).
 
@@ -234,7 +222,9 @@ the earliest arcs for hold (`nooksack_dll_fast_min.lib`), the SDC of the three m
 and the pin order. The text views are kept under `views/`, each with a header
 naming its generator, and every sign-off run compares them with the ones just
 built (`[[rebuilt]]` in `signoff/nooksack_dll.toml`). The committed views come
-from run full11 (commit 8bf08d0); release 1.0's are at commit c3f5f2f. `doc/integration.rst` gives the integration notes.
+from run full14 (commit 787fdce); release 1.1's are at commit 76dae6b and
+release 1.0's at commit c3f5f2f. `doc/integration.rst` gives the integration
+notes.
 
 ## Tools
 
@@ -247,9 +237,8 @@ OpenSTA, KLayout, Verilator, Icarus Verilog, SymbiYosys with ABC (for
 
 The verdict of the sign-off's `rtl` check in a whole run varies on identical
 inputs for release 1.1 (`runs/release11.rst`, `runs/release12.rst`).
-`signoff/pending` holds two rows of the project's own clock script, the
-insertion delay and the cclk skew, with their figures. No row names a check
-of the sign-off command.
+`signoff/pending` holds no row: the insertion and skew rows of the project's
+own clock script were removed once run full14 met both targets.
 
 ## Use
 
