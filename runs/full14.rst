@@ -87,9 +87,9 @@ cells take 2.31% of the standard-cell area (1,981 cells).
 4. Sign-off
 ===========
 
-``make signoff-tool SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` runs on this
+``make signoff-tool SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` ran on this
 build at commit 787fdce, with the views of run full14 committed. When this
-record was written it had passed 22 checks and failed none::
+record was written it had passed 26 checks and failed one::
 
     PASS  rebuilt      9 of 9 items passed
     PASS  equiv        6 of 6 items passed
@@ -99,14 +99,27 @@ record was written it had passed 22 checks and failed none::
     PASS  slack        63 of 63 items passed
     PASS  lvs          12 of 12 items passed
     PASS  coverage     3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    FAIL  rtl          4 of 6 items passed, 6367 s
+      fail outputs: 5 of 603 outputs differ from the RTL: tl_dl_up,
+        ahb_hrdata[28], ahb_hrdata[29], ahb_hrdata[31], pipe_tx_datak[7]
+      fail registers: 2673 of 11173 registers' next states differ
+    PASS  drc          3 of 3 items passed, 6459 s
+
+The ``rtl`` failure names the same five outputs as in runs full10 and
+full11, where the check had switched to a reduced reading of the RTL and
+passed alone on the same build (``runs/full11.rst``). It wrote no
+counterexample, and 218 registers of the RTL and 133 of the netlist were
+left without a partner. The power, ir, goals, faults and record checks had
+not finished.
 
 Its STA reports give setup +0.257 / +1.561 / +2.242 ns in ``func`` at the
 slow, typical and fast corners, +16.04 ns in ``shift`` and ``capture``, and
-hold +0.135 / +0.095 / +0.046 ns in every mode. The drc, rtl, gatesim,
-mutants, power, ir, routing, goals, faults and record checks were still
-running. ``make signoff-own`` on the same build passed 4 of 4 (clock figures
-in section 3, scan shift 11,274 flip-flops in 8 chains, the four-state reset
-simulation, the floorplan rules 47 of 47).
+hold +0.135 / +0.095 / +0.046 ns in every mode. ``make signoff-own`` on the
+same build passed 4 of 4 (clock figures in section 3, scan shift 11,274
+flip-flops in 8 chains, the four-state reset simulation, the floorplan
+rules 47 of 47).
 
 The flow's electrical report lists six buffers with 9 to 13 loads against
 the Liberty fanout of 8. Their nets carry 3 to 8 antenna diodes each, which

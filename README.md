@@ -29,7 +29,7 @@ rows.
 |---|---|---|---|
 | 1.0 | c3f5f2f | the data link layer, layout of run full9 | SIGNOFF PASS, `--release` PASS (`runs/release1.rst`) |
 | 1.1 | 76dae6b | 1.0 and the memory test, in the outline and pins of 1.0, layout of the release run (identical to run full11) | SIGNOFF PASS, own scripts 4 of 4, `--release` PASS (`runs/release12.rst`); misses the insertion-delay target |
-| mends of 1.1 | ee5ed4d | 1.1 with the RTL, constraint and flow mends below, in the outline and pins of 1.1, layout of run full14 | sign-off run in progress: 22 checks passed so far, none failed; own scripts 4 of 4 (`runs/full14.rst`) |
+| mends of 1.1 | ee5ed4d | 1.1 with the RTL, constraint and flow mends below, in the outline and pins of 1.1, layout of run full14 | not signed off: the whole sign-off run failed only its `rtl` check so far (power, ir, goals, faults and record still running); own scripts 4 of 4 (`runs/full14.rst`) |
 
 Release 1.0 and release 1.1 passed the sign-off command. Release 1.1 is not
 signed off, because the project's clock script, measured at the sign-off's
@@ -48,7 +48,7 @@ The mends below follow release 1.1. The RTL of commit f51bc96 (with a
 comment change in 0a8482e) holds all RTL mends. Run full13 laid it out from
 an empty build at commit 0719118 (`runs/full13.rst`), and run full14 took
 full13's route through the ECO stage of commit ee5ed4d (`runs/full14.rst`).
-The whole sign-off run on run full14 (`make signoff-tool SIGNOFF_FLAGS=--record`, 12 cores, at commit 787fdce) had passed 22 checks and failed none when this README was written: lock, rebuilt (9 of 9), design, placement, size, structure, antenna, grid, equiv, crossings, bench, parasitics, electrical, corners, slack, lvs, coverage, exceptions, clocks, constrained, sdc and macros, with frozen not applicable. Its drc, rtl, gatesim, mutants, power, ir, routing, goals, faults and record checks were still running, so the mends are not signed off yet. The project's own scripts passed 4 of 4 on the same build.
+The whole sign-off run on run full14 (`make signoff-tool SIGNOFF_FLAGS=--record`, 12 cores, at commit 787fdce) passed 26 checks and failed one, `rtl`, with power, ir, goals, faults and record still running when this README was written, so the mends are not signed off. The `rtl` check failed as in runs full10 and full11: 5 of 603 outputs and 2,673 of 11,173 registers differ from the RTL, with 218 RTL registers and 133 netlist registers left without a partner and no counterexample written. In run full11 that check had switched to a reduced reading of the RTL that merges equal registers, and passed alone on the same build. The `equiv` check (final netlist against synthesis, 6 of 6) and the gate-level runs (24 of 24) passed on this build. The same check alone on this build is running. The project's own scripts passed 4 of 4 on the same build.
 
 | Area | Mend | Test |
 |---|---|---|
@@ -80,8 +80,8 @@ commit 787fdce (`runs/full14.rst`), unless the table names another run.
 | Hold, func, slow / typical / fast | 0 ns | +0.135 / +0.095 / +0.046 ns | full14 sign-off | met |
 | Hold, shift and capture, slow / typical / fast | 0 ns | +0.135 / +0.095 / +0.046 ns | full14 sign-off | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | electrical 28 of 28 | full14 sign-off | met |
-| DRC, LVS, antenna | clean | running, pass (12 of 12), pass | full14 sign-off | DRC running; LVS and antenna met |
-| RTL against the final netlist (`rtl`) | proved or random-equal | running | full14 sign-off | running |
+| DRC, LVS, antenna | clean | pass (3 of 3), pass (12 of 12), pass | full14 sign-off | met |
+| RTL against the final netlist (`rtl`) | proved or random-equal | fail in the whole run: 5 of 603 outputs, 2,673 registers differ, no counterexample; run alone: running | full14 sign-off | open |
 | Final netlist against synthesis (`equiv`) | proved | 6 of 6 | full14 sign-off | met |
 | Static IR drop | under 3% | running | full14 sign-off | running |
 | Power, workload, typical corner | -- | running | full14 sign-off | estimate (no glitch power) |
@@ -97,7 +97,7 @@ commit 787fdce (`runs/full14.rst`), unless the table names another run.
 | Idle cycles at a VC switch, with random table reads during weight-1 phases | 0 | 0 | bench `vcswitch`, full14 sign-off | met |
 | Memory test length | 5,129 lclk cycles | 5,129 | bench `resets`, full14 sign-off | met |
 | Memory test against planted faults | every case | 17 of 17 | `make mbist-faults` in CI at 0719118 | met |
-| Bench runs, gate-level runs | all pass | 12 of 12 (18 items), gatesim running | full14 sign-off | bench met; gate-level running |
+| Bench runs, gate-level runs | all pass | 12 of 12 (18 items), gatesim 24 of 24 | full14 sign-off | met |
 | Coverage, lines / branches | 90% / 90% | coverage 3 of 3 (98.79% / 97.09% in run so_mends at 0719118) | full14 sign-off | met |
 | Mutants, all / control | 85% / 70% | 96.7% / 95.0%, survivors 0 and 100 (`doc/verification.rst`, section 3) | 96.7% / 95.0%, survivors 0 and 100 (`doc/verification.rst`, section 3)_RUN | 96.7% / 95.0%, survivors 0 and 100 (`doc/verification.rst`, section 3)_STATE |
 | Die area (outline of release 1.0) | at most 3,060,000 um2 | 3,059,389 um2 (2135.52 x 1432.62 um) | full14 sign-off | met |
@@ -130,9 +130,9 @@ back by the bench.
 
 Open:
 
-- The whole sign-off run on run full14 has not finished: drc, rtl, gatesim,
-  mutants, power, ir, routing, goals, faults and record were still running
-  when this was written, so the mends are not signed off yet.
+- The whole sign-off run on run full14 failed its `rtl` check (see Mends
+  after release 1.1), and its power, ir, goals, faults and record checks had
+  not finished when this was written, so the mends are not signed off.
 - CI (`.ci/run` in a clean clone) has not run on the commits of run full14;
   it last passed at commit 0719118, whose function step judged the mended
   RTL (bench 18 of 18, coverage 98.79% / 97.09%, mutants 96.7% / 95.0%).
