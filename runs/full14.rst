@@ -111,8 +111,16 @@ The ``rtl`` failure names the same five outputs as in runs full10 and
 full11, where the check had switched to a reduced reading of the RTL and
 passed alone on the same build (``runs/full11.rst``). It wrote no
 counterexample, and 218 registers of the RTL and 133 of the netlist were
-left without a partner. The power, ir, goals, faults and record checks had
-not finished.
+left without a partner. The same check alone on this build passed::
+
+    signoff run signoff/nooksack_dll.toml -j 4 --only rtl --out build/signoff/rtl_only
+    PASS  rtl          7 of 7 items passed, 793 s
+      603 of 603 outputs proved equal to the RTL
+      11358 of 11368 registers' next states proved equal to the RTL
+      0 differences from the RTL in 64 random runs of 20000 cycles
+
+The power, ir, goals, faults and record checks had not finished when this
+was written.
 
 Its STA reports give setup +0.257 / +1.561 / +2.242 ns in ``func`` at the
 slow, typical and fast corners, +16.04 ns in ``shift`` and ``capture``, and

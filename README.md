@@ -48,7 +48,7 @@ The mends below follow release 1.1. The RTL of commit f51bc96 (with a
 comment change in 0a8482e) holds all RTL mends. Run full13 laid it out from
 an empty build at commit 0719118 (`runs/full13.rst`), and run full14 took
 full13's route through the ECO stage of commit ee5ed4d (`runs/full14.rst`).
-The whole sign-off run on run full14 (`make signoff-tool SIGNOFF_FLAGS=--record`, 12 cores, at commit 787fdce) passed 26 checks and failed one, `rtl`, with power, ir, goals, faults and record still running when this README was written, so the mends are not signed off. The `rtl` check failed as in runs full10 and full11: 5 of 603 outputs and 2,673 of 11,173 registers differ from the RTL, with 218 RTL registers and 133 netlist registers left without a partner and no counterexample written. In run full11 that check had switched to a reduced reading of the RTL that merges equal registers, and passed alone on the same build. The `equiv` check (final netlist against synthesis, 6 of 6) and the gate-level runs (24 of 24) passed on this build. The same check alone on this build is running. The project's own scripts passed 4 of 4 on the same build.
+The whole sign-off run on run full14 (`make signoff-tool SIGNOFF_FLAGS=--record`, 12 cores, at commit 787fdce) passed 26 checks and failed one, `rtl`, with power, ir, goals, faults and record still running when this README was written, so the mends are not signed off. The `rtl` check failed as in runs full10 and full11: 5 of 603 outputs and 2,673 of 11,173 registers differ from the RTL, with 218 RTL registers and 133 netlist registers left without a partner and no counterexample written. In run full11 that check had switched to a reduced reading of the RTL that merges equal registers, and passed alone on the same build. The `equiv` check (final netlist against synthesis, 6 of 6) and the gate-level runs (24 of 24) passed on this build. The same check alone on this build (`signoff run signoff/nooksack_dll.toml --only rtl -j 4`) passed 7 of 7 in 793 s: 603 of 603 outputs and 11,358 of 11,368 registers' next states proved equal to the RTL, and no difference in 64 random runs of 20,000 cycles. The project's own scripts passed 4 of 4 on the same build.
 
 | Area | Mend | Test |
 |---|---|---|
@@ -81,7 +81,7 @@ commit 787fdce (`runs/full14.rst`), unless the table names another run.
 | Hold, shift and capture, slow / typical / fast | 0 ns | +0.135 / +0.095 / +0.046 ns | full14 sign-off | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | electrical 28 of 28 | full14 sign-off | met |
 | DRC, LVS, antenna | clean | pass (3 of 3), pass (12 of 12), pass | full14 sign-off | met |
-| RTL against the final netlist (`rtl`) | proved or random-equal | fail in the whole run: 5 of 603 outputs, 2,673 registers differ, no counterexample; run alone: running | full14 sign-off | open |
+| RTL against the final netlist (`rtl`) | proved or random-equal | fail in the whole run (5 of 603 outputs, 2,673 registers, no counterexample); alone on the same build pass, 7 of 7, 11,358 of 11,368 registers proved, 10 points on 64 random runs | full14 sign-off | open |
 | Final netlist against synthesis (`equiv`) | proved | 6 of 6 | full14 sign-off | met |
 | Static IR drop | under 3% | running | full14 sign-off | running |
 | Power, workload, typical corner | -- | running | full14 sign-off | estimate (no glitch power) |
