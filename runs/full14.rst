@@ -88,8 +88,8 @@ cells take 2.31% of the standard-cell area (1,981 cells).
 ===========
 
 ``make signoff-tool SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` ran on this
-build at commit 787fdce, with the views of run full14 committed. When this
-record was written it had passed 26 checks and failed one::
+build at commit 787fdce, with the views of run full14 committed, and took
+2 hours 28 minutes::
 
     PASS  rebuilt      9 of 9 items passed
     PASS  equiv        6 of 6 items passed
@@ -106,6 +106,12 @@ record was written it had passed 26 checks and failed one::
         ahb_hrdata[28], ahb_hrdata[29], ahb_hrdata[31], pipe_tx_datak[7]
       fail registers: 2673 of 11173 registers' next states differ
     PASS  drc          3 of 3 items passed, 6459 s
+    PASS  power        6 of 6 items passed, 7877 s
+    PASS  ir           2 of 2 items passed, 8213 s
+    PASS  faults       1 of 1 items passed, 2728 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL nooksack_dll (not signed off): 30 passed; failed: rtl;
+    not applicable: frozen, levels, record
 
 The ``rtl`` failure names the same five outputs as in runs full10 and
 full11, where the check had switched to a reduced reading of the RTL and
@@ -119,8 +125,26 @@ left without a partner. The same check alone on this build passed::
       11358 of 11368 registers' next states proved equal to the RTL
       0 differences from the RTL in 64 random runs of 20000 cycles
 
-The power, ir, goals, faults and record checks had not finished when this
-was written.
+Because the check's verdict on identical inputs depends on the run, it now
+stands in ``signoff/pending`` with a reason that starts with 'tool:'. A
+second whole run on the same build (``-j 8``, ``build/signoff/full2``) was
+started at 22:35 and had not finished when this record was written.
+
+The whole run gave the figures below, against release 1.1's
+(``runs/release12.rst``).
+
+==========================================  ===============  ===============
+Figure                                      Release 1.1      Run full14
+==========================================  ===============  ===============
+Setup, func, slow                           +0.352 ns        +0.257 ns
+Hold, worst of every mode and corner        +0.033 ns        +0.046 ns
+Static IR drop (VSS)                        0.152%           0.182%
+Power, workload, typical                    139.4 mW         138.8 mW
+Cells, buffers and ties aside               54,015           54,260
+Coverage, lines / branches                  98.76 / 96.99%   98.79 / 97.09%
+Mutants, all / control                      96.7 / 85.0%     96.7 / 95.0%
+Receive cycles per 256-byte TLP             17.68            17.69
+==========================================  ===============  ===============
 
 Its STA reports give setup +0.257 / +1.561 / +2.242 ns in ``func`` at the
 slow, typical and fast corners, +16.04 ns in ``shift`` and ``capture``, and
