@@ -99,7 +99,7 @@ commit 787fdce (`runs/full14.rst`), unless the table names another run.
 | Memory test against planted faults | every case | 17 of 17 | `make mbist-faults` in CI at 0719118 | met |
 | Bench runs, gate-level runs | all pass | 12 of 12 (18 items), gatesim 24 of 24 | full14 sign-off | met |
 | Coverage, lines / branches | 90% / 90% | 98.79% / 97.09% | full14 sign-off | met |
-| Mutants, all / control | 85% / 70% | 96.7% / 95.0%, survivors 0 and 100, both reset-removal mutants (`doc/verification.rst`, section 3) | 96.7% / 95.0%, survivors 0 and 100, both reset-removal mutants (`doc/verification.rst`, section 3)_RUN | 96.7% / 95.0%, survivors 0 and 100, both reset-removal mutants (`doc/verification.rst`, section 3)_STATE |
+| Mutants, all / control | 85% / 70% | 96.7% / 95.0%, survivors 0 and 100, both reset-removal mutants (`doc/verification.rst`, section 3) | full14 sign-off | met |
 | Die area (outline of release 1.0) | at most 3,060,000 um2 | 3,059,389 um2 (2135.52 x 1432.62 um) | full14 sign-off | met |
 | Cells, buffers and ties aside | about 32,000 estimated; sign-off bar 96,000 | 54,260 | full14 size check | over the estimate, reasons by unit in `doc/specification.rst` section 10 |
 | Utilization | 50 to 54% at the start | 52.5% at the start, 67% routed | full14, own script and flow | met |
