@@ -557,10 +557,12 @@ module ahb_regs
 
   // Held word selects, without reset
   // timer_default marks that no write has come since the last cclk reset. It
-  // is set while the startup count runs, which is before the first send.
+  // is set during the reset and up to the first edge after it, before any
+  // write can reach its data phase, so that every write after the reset
+  // clears it, also one made while the startup count runs.
   always_ff @(posedge clk) begin
     timer_now     <= timer_select_next;
-    timer_default <= ~timer_select & (timer_default | {2{~settled}});
+    timer_default <= ~timer_select & (timer_default | {2{~startup[0]}});
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
