@@ -236,12 +236,14 @@ beyond the checks of section 1.1.
        one's drain, cclk resets with a full receive FIFO, while 256-byte TLPs
        arrive, and with credits held in every queue, then ``VC1_TC_MAP``
        0x80 written before a link-up and a 100 ns cclk reset between TLPs
-       with TC 0 to 6 (section 1.9)
+       with TC 0 to 6 (section 1.9), then each timer written in cycle 1,
+       2, 3, 4, 7 and 16 after a cclk reset (section 1.11)
      - the drain ends no earlier than 16 link cycles before the end of a TLP
        that was on the link, room flags low until then, at most seven staged
        TLPs sent after the reset, every advertised credit back and usable
        after the reset, the cut TLP replayed, ``tl_rx_vc`` and the credit
-       limits of both VCs from the map taken at link-up
+       limits of both VCs from the map taken at link-up, the written timer
+       values in use
    * - ``table``
      - register reset values and access types, halfword and byte accesses, a
        read right after a write, table accesses with lclk running, in reset,
@@ -837,6 +839,32 @@ limit and started a counted replay of its own when the pending period ended
 merged timeout as on a replay start. On that RTL (commit f51bc96) all twelve
 runs pass, built with ``BENCH_OPT=-O0``. The present form of the check was
 not run against the RTL before that mend.
+
+1.11 Timer writes after a cclk reset
+------------------------------------
+
+The ``cclkreset`` run ends with twelve writes of a timer register, each
+made after a cclk reset of 64 ns with the link up. The write's address phase
+is sampled in cclk cycle 1, 2, 3, 4, 7 or 16 after the domain leaves reset,
+cycle 1 being the third rising edge after ``cclk_rst_n`` rises, and the bench
+checks that edge. Each case reads the value back and then measures it at the
+ports. For ``REPLAY_TIMEOUT`` the link partner drops one TLP of 4
+doublewords without an Ack or a Nak, and its replay must leave
+``REPLAY_TIMEOUT`` plus 8 link cycles after its last beat (interface
+specification, section 4.6), or one cycle later behind a SKP ordered set.
+For ``ACK_LATENCY`` the partner sends one TLP, and the block's Ack must
+follow by ``ACK_LATENCY`` plus the offset measured at the start of the
+run with two writes made without a reset, within one cycle. That offset is
+9 link cycles.
+
+On the RTL of commit 33c81a4 the run fails the two cases of cycle 1 and
+passes the others: ``ACK_LATENCY 112 written in cycle 1 after a cclk reset:
+Ack 73 link cycles after the END of the TLP, 121 expected`` and
+``REPLAY_TIMEOUT 216 written in cycle 1 after a cclk reset: replay 392 link
+cycles after the END of the lost TLP, 224 expected``. The lclk side kept the
+reset values, which the reset's own hand-over had sent. On the mended RTL
+(commit 6d0f964) the run passes, also with seeds 2 to 7 and cclk periods of
+6.4, 7.0 and 8.0 ns, and all twelve runs pass.
 
 2. Results
 ==========

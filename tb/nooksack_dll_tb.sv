@@ -2481,6 +2481,184 @@ module nooksack_dll_tb;
     wait_credits_back(3000, "credit return");
 
     tc_map_cclk_reset();
+    timer_writes_after_reset();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Timer writes in the first cycles after a cclk reset
+  // ---------------------------------------------------------------
+  // Link records by the link partner's cycle count: the END of each TLP of
+  // the partner on pipe_rx_data and the SDP of each Ack of the block on
+  // pipe_tx_data
+  bit          ack_monitor = 0;
+  bit          rx_tlp_open = 0;
+  longint      rx_tlp_end [$];
+  longint      tx_ack_start [$];
+
+  always @(negedge lclk)
+    if (ack_monitor)
+      for (int d = 0; d < 4; d++) begin
+        if (pipe_rx_datak[d] && pipe_rx_data[8 * d +: 8] == STP) begin
+          rx_tlp_open = 1;
+        end else if (rx_tlp_open && pipe_rx_datak[12 + d] && pipe_rx_data[96 + 8 * d +: 8] == ENDS) begin
+          rx_tlp_open = 0;
+          rx_tlp_end.push_back(u_partner.cycle);
+        end
+        if (pipe_tx_datak[d] && pipe_tx_data[8 * d +: 8] == SDP && pipe_tx_data[32 + 8 * d +: 8] == D_ACK)
+          tx_ack_start.push_back(u_partner.cycle);
+      end
+
+  // cclk edges since cclk_rst_n last rose, and the edge that sampled the
+  // address phase of the last timer write
+  int cclk_since_release = 0;
+  int timer_write_edge = -1;
+
+  always @(posedge cclk_rst_n)
+    cclk_since_release = 0;
+
+  always @(posedge cclk) begin
+    cclk_since_release++;
+    if (ahb_hsel && ahb_htrans[1] && ahb_hreadyout && ahb_hwrite &&
+        (ahb_haddr == R_ACK_LATENCY || ahb_haddr == R_REPLAY_TIME))
+      timer_write_edge = cclk_since_release;
+  end
+
+  // Address phases sampled in these cclk cycles after a cclk reset, cycle 1
+  // being the first one after the domain leaves reset
+  localparam int TIMER_WRITE_CYCLES [6] = '{1, 2, 3, 4, 7, 16};
+  localparam int ACK_REFERENCE [2] = '{'h40, 'hC0};
+
+  function automatic string timer_write_when(int cycle);
+    return cycle ? $sformatf("written in cycle %0d after a cclk reset", cycle) : "written without a reset";
+  endfunction
+
+  // Timer 0 (ACK_LATENCY) or 1 (REPLAY_TIMEOUT) takes value from a write in
+  // the given cycle after a cclk reset, or from a write without a reset in
+  // cycle 0. The result is the delay from the END of a partner TLP to the
+  // SDP of the block's Ack, or from the END of a lost TLP to its replay, or
+  // -1 if none came.
+  task automatic timer_write_case(int timer, int cycle, int value, output longint delay);
+    string       label;
+    string       name;
+    string       when;
+    logic [11:0] address;
+    int          limit;
+    int          first;
+    int          seq;
+    int          lost;
+    int          resend;
+    label = "7.2 timer write after cclk reset";
+    name = timer ? "REPLAY_TIMEOUT" : "ACK_LATENCY";
+    address = timer ? R_REPLAY_TIME : R_ACK_LATENCY;
+    when = timer_write_when(cycle);
+    delay = -1;
+    if (cycle == 0) begin
+      u_ahb.expect_write(address, value, "ahb config");
+      lclk_wait(20);
+    end else begin
+      u_ahb.expect_write(address, timer ? 32'h180 : 32'h40, "ahb config");
+      cclk_wait(20);
+      @(negedge cclk);
+      pulse_cclk_reset(64.0);
+      cclk_wait(1 + cycle);
+      u_ahb.transfer(address, 1, value, 3'd2, 1);
+      check(!u_ahb.error, label, $sformatf("%s %s: the write ended in ERROR", name, when));
+      check(timer_write_edge == 2 + cycle, label,
+            $sformatf("%s %s: address sampled at cclk edge %0d after the reset rose, edge %0d planned", name, when,
+            timer_write_edge, 2 + cycle));
+      u_ahb.expect_read(address, value, 32'hFFFF_FFFF, label);
+      finish_cclk_reset();
+    end
+
+    // A lost TLP, neither acknowledged nor refused, is replayed on the timer
+    if (timer) begin
+      limit = (value > 'h180 ? value : 'h180) + 40;
+      first = link_tlp_seq.size();
+      seq = model().tx_next_seq;
+      u_partner.dut_replay_timeout = value;
+      u_partner.silent_drop_dut = 1;
+      send_tx(K_MWR, 0, 4);
+      link_wait(seq, first, u_partner.cycle + 400, lost);
+      if (lost < 0) begin
+        fail(label, $sformatf("REPLAY_TIMEOUT %0d %s: the TLP did not leave", value, when));
+      end else begin
+        link_wait(seq, lost + 1, link_tlp_last[lost] + limit, resend);
+        if (resend >= 0)
+          delay = link_tlp_first[resend] - link_tlp_last[lost];
+      end
+      u_partner.silent_drop_dut = 0;
+
+    // A lone partner TLP is acknowledged on the Ack timer
+    end else begin
+      limit = (value > 'h40 ? value : 'h40) + 200;
+      first = rx_tlp_end.size();
+      seq = tx_ack_start.size();
+      send_rx(K_MWR, 0, 1);
+      for (int i = 0; i < limit && tx_ack_start.size() == seq; i++)
+        lclk_wait(1);
+      if (tx_ack_start.size() > seq && rx_tlp_end.size() == first + 1)
+        delay = tx_ack_start[seq] - rx_tlp_end[first];
+    end
+    if (delay < 0)
+      fail(label, $sformatf("%s %0d %s: no %s", name, value, when, timer ? "replay" : "Ack"));
+    wait_quiet(2000, label);
+    u_partner.dut_replay_timeout = 384;
+  endtask
+
+  // A write in the first cycles after a cclk reset must not lose to the
+  // reset value that the reset sends to the lclk side
+  task automatic timer_writes_after_reset();
+    string  label;
+    string  when;
+    int     timer;
+    int     cycle;
+    int     value;
+    longint delay;
+    longint ack_offset;
+    label = "7.2 timer write after cclk reset";
+    timer_monitor = 1;
+    ack_monitor = 1;
+    link_newest_seq = (model().tx_next_seq + 4095) % 4096;
+    link_acked_seq = link_newest_seq;
+    ack_offset = 0;
+    for (int i = 0; i < 2 + 2 * $size(TIMER_WRITE_CYCLES); i++) begin
+      if (i < 2) begin
+        timer = 0;
+        cycle = 0;
+        value = ACK_REFERENCE[i];
+      end else begin
+        timer = i % 2;
+        cycle = TIMER_WRITE_CYCLES[(i - 2) / 2];
+        value = timer ? 'hC0 + 8 * i : 'h60 + 8 * i;
+      end
+      timer_write_case(timer, cycle, value, delay);
+      if (delay < 0)
+        continue;
+
+      // The Ack delay less ACK_LATENCY is taken from the first write, made
+      // without a reset. The Ack and the replay can each come one cycle
+      // late, behind a SKP ordered set.
+      when = timer_write_when(cycle);
+      if (timer == 0)
+        note($sformatf("ACK_LATENCY %0d %s: Ack %0d link cycles after the END of the TLP", value, when, delay));
+      else
+        note($sformatf("REPLAY_TIMEOUT %0d %s: replay %0d link cycles after the END of the lost TLP", value, when,
+             delay));
+      if (i == 0)
+        ack_offset = delay - value;
+      else if (timer == 0)
+        check(delay - value >= ack_offset - 1 && delay - value <= ack_offset + 1, label,
+              $sformatf("ACK_LATENCY %0d %s: Ack %0d link cycles after the END of the TLP, %0d expected", value, when,
+              delay, value + ack_offset));
+      else
+        check(delay >= value + 8 && delay <= value + 9, label,
+              $sformatf("REPLAY_TIMEOUT %0d %s: replay %0d link cycles after the END of the lost TLP, %0d expected",
+              value, when, delay, value + 8));
+    end
+    u_ahb.expect_write(R_ACK_LATENCY, 32'h40, "ahb config");
+    u_ahb.expect_write(R_REPLAY_TIME, 32'h180, "ahb config");
+    timer_monitor = 0;
+    ack_monitor = 0;
   endtask
 
   // ---------------------------------------------------------------
