@@ -477,8 +477,9 @@ Offset  Name                Access  Reset         Fields
 RO is read-only, RW read-write, W1C write one to clear and RC read-only and
 cleared by the read. Counters stop at 0xFFFF. A credit value of zero advertises
 infinite credits. ``ACK_LATENCY`` and ``REPLAY_TIMEOUT`` take effect within
-four link cycles of a write when the previous write to the same register was
-at least 15 cclk cycles earlier, and otherwise within eleven link cycles,
+four link cycles of a write when neither the previous write to the same
+register nor the end of a cclk reset was less than 15 cclk cycles earlier,
+and otherwise within eleven link cycles,
 because each value is handed to the lclk side whole, only after it has taken
 the one before. A later write replaces a value that is still waiting.
 
@@ -617,8 +618,9 @@ but the lclk side keeps the link configuration that it took at link-up
 ``CONTROL.TABLE_VALID``, ``ACK_LATENCY`` and ``REPLAY_TIMEOUT`` follow their
 registers. After a cclk reset alone the arbiter therefore alternates between
 the VCs, and the lclk side keeps its two timer values while ``cclk_rst_n`` is
-low and takes their reset values within ten link cycles after it rises, until
-software writes them again.
+low. It takes their reset values within ten link cycles after the rise, or
+instead the values of a write made in the first three cclk cycles after the
+domain leaves reset.
 
 An lclk reset alone makes the data link inactive. ``tl_dl_up`` and
 ``tl_vc_up`` fall, the room flags and ``tl_tx_ready`` fall, and staged TLPs
