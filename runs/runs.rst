@@ -383,7 +383,7 @@ Figures with a dash were not measured in that run.
      - --
      - +0.109 slow (ECO, extracted)
      - 0
-     - FULL14_DRC
+     - 0 markers, pass
      - 2.000 (67%)
 
 Records of the runs follow in ``place1.rst``, ``cts3.rst``,
@@ -391,7 +391,9 @@ Records of the runs follow in ``place1.rst``, ``cts3.rst``,
 ``full2.rst``, ``route2.rst``, ``full3.rst``, ``place15.rst``,
 ``place16.rst``, ``full4.rst``, ``full5.rst``, ``full6.rst``, ``eco6.rst``,
 ``full7.rst``, ``full8.rst``, ``full9.rst``, ``closure.rst``, ``cts5.rst``,
-``cts6.rst``, ``cts7.rst``, ``full10.rst``, ``full11.rst``, ``release11.rst``, ``release12.rst``, ``cts8.rst``, ``full12.rst``, ``full13.rst`` and ``full14.rst``, and the bench
+``cts6.rst``, ``cts7.rst``, ``full10.rst``, ``full11.rst``, ``release11.rst``,
+``release12.rst``, ``cts8.rst``, ``full12.rst``, ``full13.rst`` and
+``full14.rst``, and the bench
 measurement of ``workload_vc.rst``. For the full runs the DRC column counts
 sign-off DRC markers. The cell area includes the seven SRAMs (0.600 mm2) unless
 stated, and the percentage is of the core.
