@@ -161,6 +161,46 @@ proc check_values {text} {
     return $values
 }
 
+# Timing groups of each pin in a fixed order, by related pin, type and text.
+# write_timing_model lists the groups of a pin with two clocks in an order
+# that changes from session to session, which the rebuilt check reads as a
+# difference.
+proc sort_timing_groups {text} {
+    set lines {}
+    set groups {}
+    set group {}
+    set depth 0
+    foreach line [split $text \n] {
+        if {[llength $group] == 0 && [regexp {^\s*timing\(\) \{\s*$} $line]} {
+            set group [list $line]
+            set depth 1
+            continue
+        }
+        if {[llength $group]} {
+            lappend group $line
+            incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+            if {$depth == 0} {
+                set related ""
+                set type ""
+                regexp {related_pin : "([^"]+)"} [join $group \n] -> related
+                regexp {timing_type : ([a-z_]+)} [join $group \n] -> type
+                lappend groups [list "$related $type" [join $group \n]]
+                set group {}
+            }
+            continue
+        }
+        foreach entry [lsort -index 0 [lsort -index 1 $groups]] {
+            lappend lines [lindex $entry 1]
+        }
+        set groups {}
+        lappend lines $line
+    }
+    if {[llength $group] || [llength $groups]} {
+        error "views: a timing group of the model does not close"
+    }
+    return [join $lines \n]
+}
+
 # ---------------------------------------------------------------
 # Database, Liberty and parasitics
 # ---------------------------------------------------------------
@@ -246,7 +286,7 @@ if {$part in {model min}} {
     set library $views/$name.lib
     write_timing_model -scene $corner_name -library_name $name $library.raw
     set handle [open $library.raw]
-    set text [read $handle]
+    set text [sort_timing_groups [read $handle]]
     close $handle
     file delete $library.raw
 
