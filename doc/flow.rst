@@ -1075,7 +1075,10 @@ sign-off does, writes the SPEF and reads it back, because OpenROAD's
 extraction alone does not annotate the timer. The timing model is written from
 ``constraints/func.sdc`` without the input driving cell and, after the SPEF is
 read again, without the output load, since ``write_timing_model`` would
-otherwise count both into every arc. The SDC views are written by
+otherwise count both into every arc. The timing groups of each pin are then
+sorted by related pin and type, because ``write_timing_model`` orders the groups of
+a pin with two clocks differently from one session to the next, and the
+sign-off's ``rebuilt`` check compares them in order. The SDC views are written by
 ``write_sdc`` with the driving cell and loads, as sign-off reads the
 constraints. The abstract is written with its occupied layers bloated, the
 netlist leaves out the fill cells, the GDS is a copy of ``final.gds``, and the
