@@ -13,11 +13,11 @@ kept under ``views/``, and every sign-off run compares them with the ones just
 built.
 
 Every figure below names the run that measured it. The committed views come
-from run full14 (``runs/full14.rst``), the layout of the RTL mends after
+from run full15 (``runs/full15.rst``), the layout of the RTL mends after
 release 1.1, whose LEF abstract and pin list are identical to those of run
 full11, the layout of release 1.1 (``runs/full11.rst``). Section 3.2 was
-measured on run full14. The other figures come from run full11 and were not
-measured again on run full14.
+measured on run full15. The other figures come from run full11 and were not
+measured again on run full15.
 
 1. Outline and pins
 ===================
@@ -193,25 +193,25 @@ taken from late arrivals alone because every path check removes the derate
 of the shared part of the tree (clock reconvergence pessimism removal), so
 a late arrival against an early one would count that derate as skew.
 
-The table below was measured this way on run full14. Every clock meets
+The table below was measured this way on run full15. Every clock meets
 the specification's 2.7 ns of insertion and its skew limit (0.6 ns on the
 functional clocks, 0.8 ns on ``tclk``). The figures follow, in ns.
 
 ======================  =======  =====  =========  =====  =====  =========  =====  =========
 Mode                    Corner   Clock  Registers  SRAMs  Mean   Insertion  Skew   SRAM lead
 ======================  =======  =====  =========  =====  =====  =========  =====  =========
-``func``                slow     lclk   7,839      7      2.513  2.663      0.417  0.129
-``func``                slow     cclk   2,889      4      2.551  2.648      0.391  0.238
-``func``                slow     sclk   546        0      2.461  2.558      0.193  none
-``func``                typical  lclk   7,839      7      1.636  1.749      0.301  0.070
-``func``                typical  cclk   2,889      4      1.659  1.756      0.306  0.146
-``func``                typical  sclk   546        0      1.555  1.618      0.132  none
-``func``                fast     lclk   7,839      7      1.133  1.237      0.237  0.035
-``func``                fast     cclk   2,889      4      1.143  1.233      0.239  0.093
-``func``                fast     sclk   546        0      1.047  1.089      0.092  none
-``shift``, ``capture``  slow     tclk   11,274     11     2.514  2.672      0.462  0.166
-``shift``, ``capture``  typical  tclk   11,274     11     1.634  1.757      0.343  0.095
-``shift``, ``capture``  fast     tclk   11,274     11     1.121  1.235      0.275  0.054
+``func``                slow     lclk   7,839      7      2.547  2.645      0.353  0.198
+``func``                slow     cclk   2,889      4      2.586  2.646      0.325  0.261
+``func``                slow     sclk   546        0      2.522  2.622      0.240  none
+``func``                typical  lclk   7,839      7      1.652  1.728      0.241  0.120
+``func``                typical  cclk   2,889      4      1.692  1.752      0.226  0.149
+``func``                typical  sclk   546        0      1.590  1.660      0.170  none
+``func``                fast     lclk   7,839      7      1.136  1.207      0.177  0.070
+``func``                fast     cclk   2,889      4      1.175  1.238      0.168  0.085
+``func``                fast     sclk   546        0      1.063  1.118      0.142  none
+``shift``, ``capture``  slow     tclk   11,274     11     2.573  2.677      0.377  0.219
+``shift``, ``capture``  typical  tclk   11,274     11     1.656  1.737      0.259  0.127
+``shift``, ``capture``  fast     tclk   11,274     11     1.129  1.203      0.236  0.071
 ======================  =======  =====  =========  =====  =====  =========  =====  =========
 
 Release 1.1's layout (run full11) missed the insertion target: its sign-off

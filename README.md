@@ -223,7 +223,7 @@ the earliest arcs for hold (`nooksack_dll_fast_min.lib`), the SDC of the three m
 and the pin order. The text views are kept under `views/`, each with a header
 naming its generator, and every sign-off run compares them with the ones just
 built (`[[rebuilt]]` in `signoff/nooksack_dll.toml`). The committed views come
-from run full14 (commit 787fdce); release 1.1's are at commit 76dae6b and
+from run full15 (commit 88cb164); release 1.1's are at commit 76dae6b and
 release 1.0's at commit c3f5f2f. `doc/integration.rst` gives the integration
 notes.
 
