@@ -2340,6 +2340,15 @@ module nooksack_dll_tb;
     u_partner.release_credits(1);
     wait_quiet(6000, "np release");
     wait_credits_back(3000, "credit return");
+
+    // Sequence numbers through a whole wrap, back to back on VC1, so that
+    // the LCRC start value of every number is used
+    vc1_before = u_partner.new_tlp_id.size();
+    for (int i = 0; i < 4200; i++)
+      send_tx(K_MWR, 1, 1);
+    wait_quiet(40000, "sequence wrap");
+    check(u_partner.new_tlp_id.size() - vc1_before == 4200, "sequence wrap",
+          $sformatf("%0d of 4200 TLPs sent", u_partner.new_tlp_id.size() - vc1_before));
   endtask
 
   // ---------------------------------------------------------------
