@@ -220,11 +220,13 @@ beyond the checks of section 1.1.
      - VC0 posted credits withheld after two headers while 30 VC1 writes and
        six 256-byte VC0 writes wait, posted writes behind a blocked VC0 read,
        a full VC0 non-posted queue without credits while posted, completion
-       and VC1 TLPs flow, ignored credit returns
+       and VC1 TLPs flow, ignored credit returns, then 4,200 one-doubleword
+       VC1 writes back to back, through a whole wrap of the sequence number
      - all 30 VC1 writes and exactly two VC0 posted writes sent,
        ``tl_tx_room[0]`` and ``tl_tx_room[1]`` fall, one read and three
        writes sent past the blocked reads, 30 TLPs sent past the full
-       non-posted queue
+       non-posted queue, all 4,200 writes sent with the LCRC of their
+       sequence number
    * - ``nakgrant``
      - a full VC0 non-posted region without credits, then at 14 offsets one
        credit granted and a Nak 0 to 13 cycles later
@@ -1041,6 +1043,24 @@ high. The bench now holds the fail bits low through every
 test on good memories (section 1.6), and both later runs caught the mutant
 in the ``resets`` run.
 
+On the RTL of commit 6d0f964 the draw moved once more. The sign-off run
+of run full15 (``runs/full15.rst``) drew and judged the mutants below.
+
+=========  ======  ======  ======  =====  =========
+Draw       Judged  Caught  Score   Bar    Survivors
+=========  ======  ======  ======  =====  =========
+all        30      29      96.7%   85%    31
+control    20      19      95.0%   70%    100
+=========  ======  ======  ======  =====  =========
+
+It proved mutants 0 (``window_end`` never reset), 93 and 105 equivalent and
+set mutants 26 and 104 aside under its rule, as in so_mends. Survivor 31 is
+the survivor of the release run, and survivor 100 that of so_mends, both
+explained in the table below. The ``credits`` run then gained 4,200
+back-to-back writes through a whole wrap of the sequence number.
+On that bench the sign-off's bench and coverage checks passed 18 of 18 and
+3 of 3. Its mutant check had not ended when this section was written.
+
 Mutant 96 (``'open_queue == 3'(q)'`` inverted in the logic of
 ``u_tx_ingress.overlong``) is caught by the overlong TLPs of the ``errors``
 run, added at commit 84e0b72. It survived every run before them.
@@ -1058,7 +1078,7 @@ below. An explanation by reasoning is not a proof.
      - Basis
    * - 31 (30 in full4)
      - ``'not'`` stuck at 1 in the logic of ``u_tx_lcrc.sequence_part_next``
-       (RTL of 7a3f91c and of the release run)
+       (RTL of 7a3f91c, of the release run and of 6d0f964)
      - ``sequence_part_next`` is selected only for a start of TLP taken in
        the cycle right after a commit. ``tx_lcrc`` never takes one there. A
        single-beat TLP has at least three doublewords, so the wide-end rule

@@ -100,3 +100,78 @@ and the sign-off's ``rebuilt`` check failed on it::
 That sign-off run was stopped. ``flow/views.tcl`` now sorts the timing
 groups of each pin (commit 6e4191c), both writings sort to identical files,
 and the views committed at 88cb164 are written that way.
+
+4. Sign-off
+===========
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in the same checkout at commit
+88cb164, with the views of this run committed. It wrote the views once
+more, then ran the sign-off command on 8 cores for 3 hours 4 minutes::
+
+    PASS  rebuilt      9 of 9 items passed, 3 s
+    PASS  equiv        6 of 6 items passed, 2486 s
+    PASS  lvs          12 of 12 items passed, 3342 s
+    PASS  bench        18 of 18 items passed, 5755 s
+    PASS  crossings    23 of 23 items passed, 6992 s
+    PASS  electrical   28 of 28 items passed, 7062 s
+    PASS  slack        63 of 63 items passed, 7063 s
+    PASS  power        6 of 6 items passed, 7541 s
+    PASS  coverage     3 of 3 items passed, 7759 s
+    PASS  drc          3 of 3 items passed, 7954 s
+    PASS  gatesim      24 of 24 items passed, 8149 s
+    PASS  mutants      2 of 2 items passed, 8261 s
+    PASS  ir           2 of 2 items passed, 8279 s
+    PASS  rtl          7 of 7 items passed, 8594 s
+      note: nothing fails under the pending row nooksack_dll:rtl in
+        signoff 1.6d: remove the row if its fault is mended
+    PASS  faults       1 of 1 items passed, 2103 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS nooksack_dll: 31 passed; not applicable: frozen, levels, record
+
+The ``rtl`` check kept the written reading of the RTL in this whole run,
+unlike the whole runs on runs full10, full11 and full14, and its pending
+row is removed. Its folder shows the written reading at the start of the
+run, a second reading by ``read_verilog`` 49 minutes later that stopped
+on the first SystemVerilog package, and the ABC step 2 hours 4 minutes
+after the start, while alone on the same build (``--only rtl -j 4``, 600 s,
+7 of 7) it reached that step within 5 minutes. What holds the check back
+in a whole run is not stated by its output. Both runs left the same 8
+of 36,587 compare points, bits of ``u_tx_lcrc.sequence_part`` and
+``sequence_part_next``, to the 64 random runs.
+
+The run gave the figures below, against run full14's.
+
+==========================================  ===============  ===============
+Figure                                      Run full14       Run full15
+==========================================  ===============  ===============
+Setup, func, slow / typical / fast          +0.257 / +1.561  +0.187 / +1.554
+                                            / +2.242 ns      / +2.240 ns
+Setup, shift and capture, slow              +16.04 ns        +15.97 ns
+Hold, slow / typical / fast, every mode     +0.135 / +0.095  +0.169 / +0.096
+                                            / +0.046 ns      / +0.048 ns
+Static IR drop, VSS / VDD                   0.182 / 0.107%   0.177 / 0.100%
+Power, workload, typical                    138.8 mW         138.9 mW
+Cells, buffers and ties aside               54,260           54,262
+Coverage, lines / branches                  98.79 / 97.09%   98.79 / 97.09%
+Mutants, all / control                      96.7 / 95.0%     96.7 / 95.0%
+Transmit / receive cycles per TLP           18.00 / 17.69    18.00 / 17.69
+==========================================  ===============  ===============
+
+The own scripts of ``make signoff`` then passed 4 of 4 on the same build:
+the clock figures of section 3 and a hold-cell share of 2.19% (1,873
+cells), the scan shift through 11,274 flip-flops in 8 chains, the
+four-state reset simulation of the final netlist and the floorplan and
+scan rules, 47 of 47.
+
+The mutant draw follows the RTL, so it changed with commit 6d0f964. Its
+survivors are 31 of the whole draw, an inverter stuck at 1 in the logic of
+``u_tx_lcrc.sequence_part_next``, which also survived release 1.1's release
+run, and 100 of the control draw, the missing reset of ``head_binary`` in
+one ``tx_desc_fifo``. Both are explained by reasoning in the verification
+document, section 3. Mutant 0 (``window_end`` never reset), a survivor of
+the draw on f51bc96, was proved equivalent this time. The ``credits`` run
+now also ends with 4,200 back-to-back TLPs through a whole wrap of the
+sequence number, which no run had reached. On that bench the sign-off's
+bench and coverage checks passed (``--only bench,coverage,mutants``, 18 of
+18 and 3 of 3); its mutant check had not ended when this record was
+written.

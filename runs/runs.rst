@@ -385,6 +385,18 @@ Figures with a dash were not measured in that run.
      - 0
      - 0 markers, pass
      - 2.000 (67%)
+   * - ``full15``
+     - 6d0f964 (RTL with the timer-write mend), empty build; ECO stage of
+       ee5ed4d
+     - GDS, views, ``make signoff``: SIGNOFF PASS, own scripts 4 of 4
+     - -0.018 setup (clock tree); -0.601 (global route); -1.123 (routed,
+       extracted); +0.086 (ECO); +0.187 (sign-off)
+     - -4.37 (global route)
+     - +0.187 slow, +0.064 fast (global route); +0.049 slow (ECO);
+       +0.048 fast (sign-off)
+     - 0
+     - 0 markers, pass
+     - 1.998 (67%)
 
 Records of the runs follow in ``place1.rst``, ``cts3.rst``,
 ``place5.rst`` to ``place14.rst``, ``cts4.rst``, ``route1.rst``, ``full1.rst``,
@@ -392,8 +404,8 @@ Records of the runs follow in ``place1.rst``, ``cts3.rst``,
 ``place16.rst``, ``full4.rst``, ``full5.rst``, ``full6.rst``, ``eco6.rst``,
 ``full7.rst``, ``full8.rst``, ``full9.rst``, ``closure.rst``, ``cts5.rst``,
 ``cts6.rst``, ``cts7.rst``, ``full10.rst``, ``full11.rst``, ``release11.rst``,
-``release12.rst``, ``cts8.rst``, ``full12.rst``, ``full13.rst`` and
-``full14.rst``, and the bench
+``release12.rst``, ``cts8.rst``, ``full12.rst``, ``full13.rst``,
+``full14.rst`` and ``full15.rst``, and the bench
 measurement of ``workload_vc.rst``. For the full runs the DRC column counts
 sign-off DRC markers. The cell area includes the seven SRAMs (0.600 mm2) unless
 stated, and the percentage is of the core.

@@ -15,9 +15,9 @@ A built-in memory test (March C-, solid and checkerboard backgrounds) checks
 all seven SRAMs through their BIST ports from the ports `mbist_run`,
 `mbist_done` and `mbist_fail[6:0]`.
 
-![Routed layout, run full14](runs/full14_small.png)
+![Routed layout, run full15](runs/full15_small.png)
 
-The picture shows the routed block of run full14: the staging SRAMs in the
+The picture shows the routed block of run full15: the staging SRAMs in the
 north row and the upper middle row, the phase table below the east one, the
 replay SRAMs in the south row, the sample spine down the centre with its
 register arrays at the north and south edges, and the logic bands between the
@@ -29,7 +29,7 @@ rows.
 |---|---|---|---|
 | 1.0 | c3f5f2f | the data link layer, layout of run full9 | SIGNOFF PASS, `--release` PASS (`runs/release1.rst`) |
 | 1.1 | 76dae6b | 1.0 and the memory test, in the outline and pins of 1.0, layout of the release run (identical to run full11) | SIGNOFF PASS, own scripts 4 of 4, `--release` PASS (`runs/release12.rst`); misses the insertion-delay target |
-| mends of 1.1 | ee5ed4d | 1.1 with the RTL, constraint and flow mends below, in the outline and pins of 1.1, layout of run full14 | SIGNOFF FAIL in the whole run, on its `rtl` check alone, which passed alone on the same build and stands in `signoff/pending` as a tool row; own scripts 4 of 4 (`runs/full14.rst`) |
+| mends of 1.1 | 88cb164 | 1.1 with the RTL, constraint and flow mends below, in the outline and pins of 1.1, layout of run full15 | SIGNOFF PASS, own scripts 4 of 4 (`runs/full15.rst`); no release run |
 
 Release 1.0 and release 1.1 passed the sign-off command. Release 1.1 is not
 signed off, because the project's clock script, measured at the sign-off's
@@ -44,11 +44,17 @@ identical inputs, for a reason that its output does not give.
 
 ## Mends after release 1.1
 
-The mends below follow release 1.1. The RTL of commit f51bc96 (with a
-comment change in 0a8482e) holds all RTL mends. Run full13 laid it out from
-an empty build at commit 0719118 (`runs/full13.rst`), and run full14 took
-full13's route through the ECO stage of commit ee5ed4d (`runs/full14.rst`).
-The whole sign-off run on run full14 (`make signoff-tool SIGNOFF_FLAGS=--record`, 12 cores, at commit 787fdce) gave `SIGNOFF FAIL nooksack_dll (not signed off): 30 passed; failed: rtl; not applicable: frozen, levels, record` and the mends are not signed off. The `rtl` check failed as in runs full10 and full11: 5 of 603 outputs and 2,673 of 11,173 registers differ from the RTL, with 218 RTL registers and 133 netlist registers left without a partner and no counterexample written. In run full11 that check had switched to a reduced reading of the RTL that merges equal registers, and passed alone on the same build. The same check alone on this build (`signoff run signoff/nooksack_dll.toml --only rtl -j 4`) passed 7 of 7 in 793 s: 603 of 603 outputs and 11,358 of 11,368 registers' next states proved equal to the RTL, and no difference in 64 random runs of 20,000 cycles. The `equiv` check (final netlist against synthesis, 6 of 6) and the gate-level runs (24 of 24) passed in the whole run. Since the check's verdict on identical inputs depends on the run, `rtl` now stands in `signoff/pending` with a reason that starts with 'tool:', and the check run alone stands in for it. The project's own scripts passed 4 of 4 on the same build. Its `record` check wrote the 19 recorded figures to `runs/signoff.csv`.
+The mends below follow release 1.1. The RTL of commit 6d0f964 holds all RTL
+mends. Run full15 laid it out from an empty build in a clean checkout of that
+commit, with the ECO stage of commit ee5ed4d (`runs/full15.rst`). `make
+signoff SIGNOFF_FLAGS=--record` on that build, at commit 88cb164 with the
+views of run full15 committed, gave `SIGNOFF PASS nooksack_dll: 31 passed;
+not applicable: frozen, levels, record`, and the project's own scripts
+passed 4 of 4. The mends are signed off at that commit. Its `record` check
+wrote the 19 recorded figures to `runs/signoff.csv`. The `rtl` check passed
+in this whole run, so its pending row is removed and `signoff/pending` is
+empty. No release run (`--release` after an uninterrupted `make signoff`
+from a clean checkout of a release commit) has been made for the mends.
 
 | Area | Mend | Test |
 |---|---|---|
@@ -58,64 +64,71 @@ The whole sign-off run on run full14 (`make signoff-tool SIGNOFF_FLAGS=--record`
 | flow-control initialization (`dl_control`, `rx_tlp_check`) | a TLP received in FC_INIT2 now sets FI2 of its VC | `datacredits` run (section 1.9) |
 | link configuration (`dl_control`, `rx_credit`, `rx_egress`, `rx_fifo`) | `RX_CREDITn`, `VC1_TC_MAP` and `CONTROL.VC1_ENABLE` are taken once, as the data link leaves DL_Inactive, and held through a cclk reset; `tl_rx_vc` comes from the held map | `datacredits` and `cclkreset` runs (section 1.9) |
 | timer words and table words (`ahb_regs`, `nooksack_dll`) | `REPLAY_TIMEOUT` and `ACK_LATENCY` cross to lclk as whole words by a toggle handshake; the phase-table access words and read data have no reset | crossing entries in `signoff/nooksack_dll.toml` (not visible in RTL simulation) |
-| hand-off SDC (`flow/views.tcl`) | each mode's view is written from that mode's full constraints, with uncertainty and derates | `rebuilt` check, 9 of 9 on run full14's views |
+| timer write after a cclk reset (`ahb_regs`, 6d0f964) | a write of `REPLAY_TIMEOUT` or `ACK_LATENCY` whose data phase fell in the first cclk cycle after a cclk reset was replaced at the lclk side by the reset value; the flag that selects the reset value is now set only up to the first edge after the reset | `cclkreset` run, each timer written in cycles 1 to 16 after a cclk reset (verification document, section 1.11) |
+| hand-off SDC and models (`flow/views.tcl`) | each mode's view is written from that mode's full constraints, with uncertainty and derates; the timing groups of each pin are written in a fixed order, so that every writing of a model is the same | `rebuilt` check, 9 of 9 on run full15's views |
 | insertion measurement (`tests/clock/skew.tcl`) | insertion is timed at the sign-off slow-corner parasitics (maximum RC) with the late derate, and skew is the spread of late arrivals | own clock script |
-| clock tree (`flow/cts.tcl`, `flow/eco.tcl`) | delay cells planned from slow-corner delays, upper tree levels kept to one side of the spine, mux root buffers beside the muxes (`runs/cts8.rst`); on the routed database, delay cells of branches later than 2.65 ns are swapped for faster ones (run full14: 37 cells) | own clock script: insertion 2.672 ns at most |
+| clock tree (`flow/cts.tcl`, `flow/eco.tcl`) | delay cells planned from slow-corner delays, upper tree levels kept to one side of the spine, mux root buffers beside the muxes (`runs/cts8.rst`); on the routed database, delay cells of branches later than 2.65 ns are swapped for faster ones (run full15: 33 cells) | own clock script: insertion 2.677 ns at most |
 | ECO hold cells (`flow/eco.tcl`) | setup-critical loads are moved off the hold cells that global route placed on its pessimistic clock estimate, where the extracted hold allows (run full13: 1 ns on the memory test's address counter) | ECO stage reports, sign-off slack |
 
-Each new test failed on the RTL of release 1.1. No ECO script or patch of
-release 1.1 was dropped: the three ECO rounds of `flow/eco.tcl` run in
-every layout, the two new steps included.
+Each new test of the first eleven mends failed on the RTL of release 1.1,
+and the timer-write cases fail on the RTL of commit 33c81a4, before their
+mend. No ECO script or patch was dropped or set aside: run full15 ran the
+three ECO rounds of `flow/eco.tcl` within `make finish` from an empty
+build, so every script that its layout uses runs in the build, and none is
+kept outside it.
 
 ## Status
 
-The figures below come from run full14 and the whole sign-off run on it at
-commit 787fdce (`runs/full14.rst`), unless the table names another run.
+The figures below come from run full15 and `make signoff` on it at commit
+88cb164 (`runs/full15.rst`), unless the table names another run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, func, slow corner (1.08 V, 125 C) | 0 ns | +0.257 ns | full14 sign-off | met |
-| Setup, func, typical / fast corner | 0 ns | +1.561 / +2.242 ns | full14 sign-off | met |
-| Setup and recovery, shift and capture, slow corner | 0 ns | +16.04 ns | full14 sign-off | met |
-| Hold, func, slow / typical / fast | 0 ns | +0.135 / +0.095 / +0.046 ns | full14 sign-off | met |
-| Hold, shift and capture, slow / typical / fast | 0 ns | +0.135 / +0.095 / +0.046 ns | full14 sign-off | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | electrical 28 of 28 | full14 sign-off | met |
-| DRC, LVS, antenna | clean | pass (3 of 3), pass (12 of 12), pass | full14 sign-off | met |
-| RTL against the final netlist (`rtl`) | proved or random-equal | fail in the whole run (5 of 603 outputs, 2,673 registers, no counterexample); alone on the same build pass, 7 of 7, 11,358 of 11,368 registers proved, 10 points on 64 random runs | full14 sign-off | open |
-| Final netlist against synthesis (`equiv`) | proved | 6 of 6 | full14 sign-off | met |
-| Static IR drop | under 3% | 0.182% (VSS), 0.107% (VDD) | full14 sign-off | met |
-| Power, workload, typical corner | -- | 138.8 mW | full14 sign-off | estimate (no glitch power) |
-| Insertion delay, slow corner, maximum RC, 5% OCV | under 2.7 ns | 2.663 lclk, 2.648 cclk, 2.558 sclk, 2.672 ns tclk | full14, own script | met |
-| Skew per functional domain, slow | 0.6 ns | 0.417 lclk, 0.391 cclk, 0.193 ns sclk | full14, own script | met |
-| Skew on tclk, slow | 0.8 ns | 0.462 ns | full14, own script | met |
-| Hold-cell share | under 8% | 2.31% (1,981 cells) | full14, own script | met |
-| Scan shift, eight chains, final netlist | pass | pass, 11,274 flip-flops | full14, own script | met |
-| Control outputs after reset, four-state | no X | none | full14, own script | met |
-| Floorplan and scan rules | 47 rules | 47 pass | full14, own script | met |
-| Transmit / receive cycles per 256-byte TLP (transmit on VC1 and on the workload mix, three TLPs in four on VC1) | 18 | 18.00 / 17.69; transmit on VC0 alone 42.88 (one such TLP in flight, specification section 4.1) | bench `workload`, full14 sign-off; `runs/workload_vc.rst` | met on VC1 |
-| Replay start | 12 link cycles | 9 | bench `replay`, full14 sign-off | met |
-| Idle cycles at a VC switch, with random table reads during weight-1 phases | 0 | 0 | bench `vcswitch`, full14 sign-off | met |
-| Memory test length | 5,129 lclk cycles | 5,129 | bench `resets`, full14 sign-off | met |
+| Setup, func, slow corner (1.08 V, 125 C) | 0 ns | +0.187 ns | full15 sign-off | met |
+| Setup, func, typical / fast corner | 0 ns | +1.554 / +2.240 ns | full15 sign-off | met |
+| Setup and recovery, shift and capture, slow corner | 0 ns | +15.97 ns | full15 sign-off | met |
+| Hold, func, slow / typical / fast | 0 ns | +0.169 / +0.096 / +0.048 ns | full15 sign-off | met |
+| Hold, shift and capture, slow / typical / fast | 0 ns | +0.169 / +0.096 / +0.048 ns | full15 sign-off | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | electrical 28 of 28 | full15 sign-off | met |
+| DRC, LVS, antenna | clean | pass (3 of 3), pass (12 of 12), pass | full15 sign-off | met |
+| RTL against the final netlist (`rtl`) | proved or random-equal | 7 of 7; 8 of 36,587 compare points (bits of `u_tx_lcrc.sequence_part`) on 64 random runs | full15 sign-off | met |
+| Final netlist against synthesis (`equiv`) | proved | 6 of 6 | full15 sign-off | met |
+| Static IR drop | under 3% | 0.177% (VSS), 0.100% (VDD) | full15 sign-off | met |
+| Power, workload, typical corner | -- | 138.9 mW | full15 sign-off | estimate (no glitch power) |
+| Insertion delay, slow corner, maximum RC, 5% OCV | under 2.7 ns | 2.645 lclk, 2.646 cclk, 2.622 sclk, 2.677 ns tclk | full15, own script | met |
+| Skew per functional domain, slow | 0.6 ns | 0.353 lclk, 0.325 cclk, 0.240 ns sclk | full15, own script | met |
+| Skew on tclk, slow | 0.8 ns | 0.377 ns | full15, own script | met |
+| Hold-cell share | under 8% | 2.19% (1,873 cells) | full15, own script | met |
+| Scan shift, eight chains, final netlist | pass | pass, 11,274 flip-flops | full15, own script | met |
+| Control outputs after reset, four-state | no X | none | full15, own script | met |
+| Floorplan and scan rules | 47 rules | 47 pass | full15, own script | met |
+| Transmit / receive cycles per 256-byte TLP (transmit on VC1 and on the workload mix, three TLPs in four on VC1) | 18 | 18.00 / 17.69; transmit on VC0 alone 42.88 (one such TLP in flight, specification section 4.1) | bench `workload`, full15 sign-off; `runs/workload_vc.rst` | met on VC1 |
+| Replay start | 12 link cycles | 9 | bench `replay`, full15 sign-off | met |
+| Idle cycles at a VC switch, with random table reads during weight-1 phases | 0 | 0 | bench `vcswitch`, full15 sign-off | met |
+| Memory test length | 5,129 lclk cycles | 5,129 | bench `resets`, full15 sign-off | met |
 | Memory test against planted faults | every case | 17 of 17 | `make mbist-faults` in CI at 0719118 | met |
-| Bench runs, gate-level runs | all pass | 12 of 12 (18 items), gatesim 24 of 24 | full14 sign-off | met |
-| Coverage, lines / branches | 90% / 90% | 98.79% / 97.09% | full14 sign-off | met |
-| Mutants, all / control | 85% / 70% | 96.7% / 95.0%, survivors 0 and 100, both reset-removal mutants (`doc/verification.rst`, section 3) | full14 sign-off | met |
-| Die area (outline of release 1.0) | at most 3,060,000 um2 | 3,059,389 um2 (2135.52 x 1432.62 um) | full14 sign-off | met |
-| Cells, buffers and ties aside | about 32,000 estimated; sign-off bar 96,000 | 54,260 | full14 size check | over the estimate, reasons by unit in `doc/specification.rst` section 10 |
-| Utilization | 50 to 54% at the start | 52.5% at the start, 67% routed | full14, own script and flow | met |
-| CI (`.ci/run`, empty HOME) | pass | passed at 0719118 (the mended RTL, function step included) | CI | not run on the commits of run full14 |
-
+| Bench runs, gate-level runs | all pass | 12 of 12 (18 items), gatesim 24 of 24 | full15 sign-off | met |
+| Coverage, lines / branches | 90% / 90% | 98.79% / 97.09% | full15 sign-off | met |
+| Mutants, all / control | 85% / 70% | 96.7% / 95.0%, survivors 31 (a stuck inverter in the logic of `u_tx_lcrc.sequence_part_next`) and 100 (a reset-removal mutant) | full15 sign-off | met; survivor 31 in `doc/verification.rst`, section 3 |
+| Die area (outline of release 1.0) | at most 3,060,000 um2 | 3,059,389 um2 (2135.52 x 1432.62 um) | full15 sign-off | met |
+| Cells, buffers and ties aside | about 32,000 estimated; sign-off bar 96,000 | 54,262 | full15 size check | over the estimate, reasons by unit in `doc/specification.rst` section 10 |
+| Utilization | 50 to 54% at the start | 52.5% at the start, 67% routed | full15, own script and flow | met |
+| CI (`.ci/run`, empty HOME) | pass | passed at 33c81a4 | CI | not run on the commits of run full15 |
 
 ## Closed and open
 
 Closed for the mends after release 1.1: the eleven defects of release 1.1
 in the table above, each RTL mend with a directed test that fails on the
-RTL of release 1.1; the func hand-off view with the constraints'
-uncertainties and derates; the insertion measurement at the sign-off's
-slow-corner parasitics with the late derate, and insertion under 2.7 ns on
-every clock on the layout of run full14, with skew met. The documents
-describe the mended design (the interface specification's section 4.6
-gives the replay timer's points and the pending period).
+RTL of release 1.1; the timer write in the first cclk cycle after a cclk
+reset, with its directed cases; the func hand-off view with the
+constraints' uncertainties and derates, and models that are written the
+same each time; the insertion measurement at the sign-off's slow-corner
+parasitics with the late derate, and insertion under 2.7 ns on every clock
+with skew met; one layout pass (run full15) and `make signoff` with
+SIGNOFF PASS and the own scripts 4 of 4 on it. The documents describe the
+mended design (the interface specification's section 4.6 gives the replay
+timer's points and the pending period, section 5.2 the timers' hand-over
+after a cclk reset).
 
 Closed for release 1.1: the memory test specified (interface specification
 section 8, specification section 11), built and tested on good memories in
@@ -130,27 +143,34 @@ back by the bench.
 
 Open:
 
-- The whole sign-off run on run full14 gave SIGNOFF FAIL on its `rtl` check
-  alone, which passed alone on the same build; it stands in
-  `signoff/pending` as a tool row. A second whole run on the same build
-  (`build/signoff/full2`) was started and had not finished at this commit.
-- CI (`.ci/run` in a clean clone) has not run on the commits of run full14;
-  it last passed at commit 0719118, whose function step judged the mended
-  RTL (bench 18 of 18, coverage 98.79% / 97.09%, mutants 96.7% / 95.0%).
+- No release run has been made for the mends: one uninterrupted `make
+  signoff` from a clean checkout of a release commit with an empty
+  `build/`, then `--release` on that build.
+- The `credits` run's sequence wrap (the commit after 88cb164) came after
+  the sign-off run, so that run's bench, coverage and mutant figures are
+  those of the bench before it. The sign-off's bench, coverage and
+  mutant checks on the later commit (`--only bench,coverage,mutants`)
+  passed bench 18 of 18 and coverage 3 of 3; their mutant check had not
+  ended at this commit.
+- CI (`.ci/run` in a clean clone) has not run on the commits of run full15;
+  it passed at commit 33c81a4, whose function step judged the RTL before
+  the timer-write mend.
 - Global route times the clock nets on a fitted estimate that reads them
   about 0.6 ns slower than the routed tree, with larger skew between
   branches, so its hold repair places delay cells that the routed tree does
   not need, and the clock stage's delay cells are planned on placement
   estimates that the routed root nets exceed. The ECO stage corrects both
-  on extracted parasitics (run full14), which costs routed-database changes
+  on extracted parasitics (runs full14 and full15), which costs routed-database changes
   that a better estimate would avoid.
-- The sign-off's `rtl` check fails in some whole runs and passes in others
-  on identical inputs: it failed in three of the six whole runs of release
-  1.1's layout and passed in both runs of the release run
-  (`runs/release12.rst`). Its output does not say why, so a later run may
-  meet it again.
-- Mutant survivors 0 of the whole draw and 100 of the control draw of the
-  mended RTL (both reset-removal mutants) are argued by reasoning only
+- The sign-off's `rtl` check failed in some whole runs and passed in
+  others on identical inputs: it failed in three of the six whole runs of
+  release 1.1's layout and in the whole run of run full14, and passed in
+  both runs of the release run (`runs/release12.rst`) and in the whole run
+  of run full15. Its output does not say why, so a later run may meet it
+  again.
+- Mutant survivors 31 of the whole draw (a stuck inverter in the logic of
+  `u_tx_lcrc.sequence_part_next`, which the block never selects) and 100 of
+  the control draw (a reset-removal mutant) are argued by reasoning only
   (`doc/verification.rst`, section 3).
 - The [[fault]] entry (a stuck read bit of a replay SRAM wrapper) is caught
   by the memory test in the `resets` run, and also by the `replay`,
@@ -211,6 +231,7 @@ Changes since the freeze, each with its reason:
 | 1d3912d | `replay_buffer` | directed cases that fail on the RTL before it: an Ack at the replay timer's expiry left the timer stopped for good, a timeout in the last cycle of a replay pass stopped the transmitter, and a Nak just after a timeout counted as a second replay; interface specification section 4.6 now gives the timer points and the pending period |
 | f51bc96 | `replay_buffer` | trace of a failing check of the `replay` run: a timeout merged into a pending replay left the timer at its limit and started a counted replay when the pending period ended; the timer now stops and is held on a merged timeout |
 | 0a8482e | `nooksack_dll` | comment only, on when the configuration words are taken |
+| 6d0f964 | `ahb_regs` | directed cases that fail on the RTL before it (`cclkreset`): a timer write in the first cclk cycle after a cclk reset was replaced at the lclk side by the reset value |
 
 ## Hand-off views
 
@@ -236,14 +257,12 @@ OpenSTA, KLayout, Verilator, Icarus Verilog, SymbiYosys with ABC (for
 `make formal`) and rumur (for `make model` only), and the IHP SG13G2 kit in
 `$PDK_ROOT`.
 
-The verdict of the sign-off's `rtl` check in a whole run varies on identical
-inputs for release 1.1 (`runs/release11.rst`, `runs/release12.rst`).
-`signoff/pending` holds one row, `nooksack_dll:rtl`, whose reason starts
-with 'tool:': in whole runs on the layouts of runs full10, full11 and full14
-the check reported the same five outputs as different without a
-counterexample, and alone on the same builds it passed. The check run alone
-stands in, with `equiv` and the gate-level runs. The insertion and skew rows
-of the project's clock script were removed once run full14 met both targets.
+The verdict of the sign-off's `rtl` check in a whole run has varied on
+identical inputs (`runs/release11.rst`, `runs/release12.rst`,
+`runs/full14.rst`). It passed in the whole run on run full15, so
+`signoff/pending` holds no row. Where a whole run fails that check again
+while it passes alone on the same build, the check run alone stands in, as
+a pending row whose reason starts with 'tool:'.
 
 ## Use
 
