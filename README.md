@@ -146,7 +146,7 @@ Open:
 - No release run has been made for the mends: one uninterrupted `make
   signoff` from a clean checkout of a release commit with an empty
   `build/`, then `--release` on that build.
-- The `credits` run's sequence wrap (the commit after 88cb164) came after
+- The `credits` run's sequence wrap (commit 5ae5a44) came after
   the sign-off run, so that run's bench, coverage and mutant figures are
   those of the bench before it. The sign-off's bench, coverage and
   mutant checks on the later commit (`--only bench,coverage,mutants`)
