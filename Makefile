@@ -83,7 +83,7 @@ cts: place
 	    -- $(OPENROAD) flow/cts.tcl
 
 grt: cts
-	@$(STAGE) grt cts $(BUILD)/grt.odb flow/global_route.tcl $(BACKEND) flow/read_constraints.tcl $(SDC_FILES) \
+	@$(STAGE) grt cts $(BUILD)/grt.odb flow/global_route.tcl flow/macro_diodes.tcl $(BACKEND) flow/read_constraints.tcl $(SDC_FILES) \
 	    -- $(OPENROAD) flow/global_route.tcl
 
 route: grt

@@ -23,6 +23,20 @@ source flow/read_constraints.tcl
 set_dont_use [concat $synth(dont_use) $place(repair_dont_use)]
 
 # ---------------------------------------------------------------
+# Diodes at the SRAM inputs
+# ---------------------------------------------------------------
+# Placed before the first route, so that every route already joins them
+# (flow/macro_diodes.tcl gives the reason)
+source flow/macro_diodes.tcl
+set macro_diodes [place_macro_diodes $grt(antenna_cell) $floorplan(halo)]
+global_connect
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+puts "macro diodes $macro_diodes"
+step "macro diodes"
+
+# ---------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------
 # Metal2 and Metal3 carry most pin access, so they are held back more
@@ -133,6 +147,7 @@ step "repair_antennas"
 estimate_parasitics -global_routing
 set summary [open $reports/grt_summary.txt w]
 puts $summary [format "overflow %d" $overflow]
+puts $summary [format "macro diodes %d" $macro_diodes]
 foreach corner_name $corner_names {
     foreach {side check} {max setup min hold} {
         set paths [find_timing_paths -scenes $corner_name -path_delay $side -group_path_count 1 -sort_by_slack]
