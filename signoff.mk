@@ -5,7 +5,8 @@ SIGNOFF_OUT   := build/signoff/full
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 VIEW_SESSIONS := slow:model typ:model fast:model fast:min slow:func typ:func fast:func slow:shift slow:capture
-OWN_CHECKS    := own-scan-shift own-reset-xcheck own-clock own-floorplan
+OWN_CHECKS    := own-scan-shift own-reset-xcheck own-clock own-floorplan own-antenna
+ANTENNA_THREADS ?= 4
 
 .PHONY: views signoff signoff-tool signoff-own $(OWN_CHECKS)
 
@@ -70,3 +71,9 @@ own-clock:
 own-floorplan:
 	@test -s $(BUILD)/final.odb || { echo "own: missing $(BUILD)/final.odb"; exit 1; }
 	PLACED_ODB=$(BUILD)/final.odb $(OPENROAD) tests/floorplan/check.tcl
+
+# Antenna ratios on the GDS, with the SRAMs' own metal and gates, which the
+# sign-off's antenna check does not read (tests/antenna/run.sh)
+own-antenna:
+	@test -s $(BUILD)/final.gds || { echo "own: missing $(BUILD)/final.gds"; exit 1; }
+	tests/antenna/run.sh $(BUILD)/final.gds nooksack_dll build/own/antenna $(ANTENNA_THREADS)

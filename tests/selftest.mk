@@ -10,8 +10,8 @@ SELFTEST_BUILD ?= $(BUILD)
 SELFTEST_OUT   ?= build/selftest
 SELFTEST_JOBS  ?= 2
 
-# The two long cases come first, so that they run side by side
-SELFTEST_CASES := clock-limits scan-enable scan-input reset-tied \
+# The long cases come first, so that they start side by side
+SELFTEST_CASES := clock-limits antenna-plate scan-enable scan-input reset-tied \
                   hold-limit hold-loose hold-list hold-database \
                   clock-loose clock-database floorplan-flip floorplan-row \
                   floorplan-outline floorplan-pin floorplan-bist-clock

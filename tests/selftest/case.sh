@@ -221,6 +221,16 @@ case $name in
     run_check env PLACED_ODB="$dir/final.odb" "${openroad[@]}" tests/floorplan/check.tcl
     ;;
 
+  # Antenna ratios on the GDS: one inverter outside the die whose input
+  # alone carries a 40 um Metal1 plate
+  antenna-plate)
+    need "$build/final.gds"
+    python3 tests/antenna/plate.py "$build/final.gds" "$dir/final.gds" nooksack_dll \
+      > "$dir/edit.log" 2>&1 || edit_failed
+    expected=('^antenna: Ant.b_Metal1 ratio [0-9]{4}\.[0-9] against 200, 2 gate\(s\) near \(-' '^antenna: FAIL: [0-9]+ marker')
+    run_check tests/antenna/run.sh "$dir/final.gds" nooksack_dll "$dir/work" "${SELFTEST_THREADS:-4}"
+    ;;
+
   *)
     echo "selftest: no case $name"
     exit 1
