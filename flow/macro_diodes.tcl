@@ -13,8 +13,15 @@
 #
 # Every signal input of every block instance (the SRAMs) gets one
 # sg13g2_antennanp on its net, placed just outside the macro halo in front
-# of the pin and legalised by the caller. Clock pins are included, since
-# the rule makes no exception for them. Returns the number of diodes.
+# of the pin and legalised by the caller. Returns the number of diodes.
+#
+# Clock nets get none. Each SRAM clock pin is driven by the clock stage's
+# own delay cell or buffer 15 to 20 um in front of it, whose output joins
+# the pin on Metal2 or Metal3, so the driver already protects the pin from
+# the lowest metal. A diode there gained nothing, but legalisation put some
+# of them up to 220 um away from the pin, and in run full16 the longer SRAM
+# clock nets raised the latest lclk and tclk arrivals from 2.645 and
+# 2.677 ns to 2.763 and 2.785 ns, over the 2.7 ns insertion target.
 
 proc place_macro_diodes {cell halo} {
     set block [ord::get_db_block]
@@ -41,7 +48,7 @@ proc place_macro_diodes {cell halo} {
                 continue
             }
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
                 continue
             }
             set pin [$iterm getBBox]
