@@ -1169,6 +1169,9 @@ each one passes on is given in the implementation flow document (section
    * - Floorplan and scan rules
      - ``tests/floorplan/check.tcl``
      - ``place.odb`` in CI, ``final.odb`` in ``make signoff``
+   * - Antenna ratios on the GDS
+     - ``tests/antenna/run.sh``
+     - ``final.gds``, ``make signoff`` (``own-antenna``)
 
 4.2 Self-tests
 --------------
@@ -1185,7 +1188,9 @@ that ends without a result counts as a miss, and the target fails unless
 every case failed as expected.
 
 On the build of run route2, all 12 cases failed as expected in 12 min 49 s
-with two jobs. The cases and their times in that run follow.
+with two jobs. The cases and their times in that run follow. The case
+``antenna-plate``, the last row, came later: it ran alone on the GDS of run
+full16 with three KLayout threads and failed as expected in 1,311 s.
 
 .. list-table::
    :header-rows: 1
@@ -1259,6 +1264,13 @@ with two jobs. The cases and their times in that run follow.
        ``place.odb``
      - macro row order
      - 7
+   * - ``antenna-plate``
+     - antenna
+     - one ``sg13g2_inv_1`` outside the die whose input alone carries a
+       40 um square Metal1 plate, in a copy of ``final.gds``
+       (``tests/antenna/plate.py``)
+     - ``Ant.b_Metal1`` on its two gates
+     - 1,311
 
 4.3 Deferral proof
 ------------------

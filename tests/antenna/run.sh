@@ -29,6 +29,9 @@ deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -s "$deck_dir/antenna.drc" ] || { echo "antenna: missing deck $deck_dir/antenna.drc"; exit 1; }
 command -v klayout > /dev/null || { echo "antenna: klayout not found"; exit 1; }
 mkdir -p "$work"
+# KLayout takes a relative report path from the layout's folder
+work=$(cd "$work" && pwd)
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 rm -f "$work/antenna.lyrdb" "$work/strict.drc"
 
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/' \
@@ -47,6 +50,12 @@ echo "antenna: $gds, top $top, $threads threads"
 klayout -b -r "$work/strict.drc" -rd input="$gds" -rd topcell="$top" \
     -rd report="$work/antenna.lyrdb" -rd threads="$threads" > "$work/klayout.log" 2>&1 \
     || { tail -20 "$work/klayout.log"; echo "antenna: klayout failed, see $work/klayout.log"; exit 1; }
+# KLayout ends with status 0 when the report cannot be written
+if grep -q '^ERROR' "$work/klayout.log"; then
+    grep -m3 '^ERROR' "$work/klayout.log"
+    echo "antenna: klayout reported an error, see $work/klayout.log"
+    exit 1
+fi
 status=0
 python3 tests/antenna/summary.py "$work/antenna.lyrdb" "$work/klayout.log" > "$work/summary.txt" 2>&1 || status=$?
 cat "$work/summary.txt"

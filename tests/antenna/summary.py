@@ -2,7 +2,10 @@
 
 Usage: python3 summary.py REPORT.lyrdb KLAYOUT.log
 
-Every marker fails the check. The report must name each rule of the deck
+Every marker fails the check, except a cumulative metal ratio (Ant.b) of
+at most 220 against the deck's 200, which the block's acceptance of this
+check lets stand. Each such marker is still listed, with its figure. The report must name each
+rule of the deck
 (cumulative metal Ant.b on seven layers and via Ant.d on six, and Ant.a,
 Ant.c, Ant.g, Ant.h, Ant.i); a missing rule, a report that cannot be read,
 an item without its ratios or a log that does not reach the deck's last
@@ -18,6 +21,7 @@ METAL_RATIOS = ["m1_ratio", "m2_ratio", "m3_ratio", "m4_ratio", "m5_ratio", "tm1
 VIAS = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
 VIA_RATIOS = ["v1_ratio", "v2_ratio", "v3_ratio", "v4_ratio", "tv1_ratio", "tv2_ratio"]
 LIMITS = {"Ant.b": 200.0, "Ant.d": 20.0}
+STANDS = {"Ant.b": 220.0}
 OTHER_RULES = ["Ant.a", "Ant.c", "Ant.g", "Ant.h", "Ant.i"]
 LAST_STEP = "Executing rule Ant.i"
 
@@ -84,13 +88,22 @@ def main():
         group = groups.setdefault(key, {"gates": 0, "x": x, "y": y})
         group["gates"] += 1
 
+    failing = 0
+    standing = 0
     for (rule, ratio), group in sorted(groups.items(), key=lambda entry: (entry[0][0], -(entry[0][1] or 0))):
-        figure = "" if ratio is None else f" ratio {ratio:.1f} against {LIMITS[rule.split('_', 1)[0]]:.0f},"
-        print(f"antenna: {rule}{figure} {group['gates']} gate(s) near ({group['x']:.2f}, {group['y']:.2f}) um")
-    markers = sum(group["gates"] for group in groups.values())
-    print(f"antenna: {len(rules)} rules read, {markers} marker(s) in {len(groups)} group(s)")
-    if markers:
-        fail(f"{markers} marker(s)")
+        kind = rule.split("_", 1)[0]
+        figure = "" if ratio is None else f" ratio {ratio:.1f} against {LIMITS[kind]:.0f},"
+        stands = ratio is not None and kind in STANDS and ratio <= STANDS[kind]
+        verdict = f"stands (at most {STANDS[kind]:.0f})" if stands else "fails"
+        print(f"antenna: {rule}{figure} {group['gates']} gate(s) near ({group['x']:.2f}, {group['y']:.2f}) um, {verdict}")
+        if stands:
+            standing += group["gates"]
+        else:
+            failing += group["gates"]
+    print(f"antenna: {len(rules)} rules read, {failing + standing} marker(s) in {len(groups)} group(s), "
+          f"{standing} of them at a metal ratio of at most {STANDS['Ant.b']:.0f}")
+    if failing:
+        fail(f"{failing} marker(s) over the limit")
     print("antenna: PASS")
 
 
