@@ -51,10 +51,10 @@ also from ``flow/backend_settings.tcl``.
      - sample port buffers, clock trunks, domain trees, branch balance, SRAM
        lead, design, setup and hold repair
    * - ``grt``
-     - ``global_route.tcl``
+     - ``global_route.tcl``, ``macro_diodes.tcl``
      - ``grt.odb``
-     - global route, design, setup and hold repair with incremental routes,
-       antenna repair
+     - a diode at every SRAM input, global route, design, setup and hold
+       repair with incremental routes, antenna repair
    * - ``route``
      - ``route.tcl``
      - ``route.odb``
@@ -887,6 +887,37 @@ register spreads of 0.265 ns on lclk, 0.228 ns on cclk and 0.145 ns on sclk.
 8. Global route
 ===============
 
+Before the first route, ``flow/macro_diodes.tcl`` places one
+``sg13g2_antennanp`` in front of every signal input of the seven SRAMs
+except the clock pins, joined to the pin's net, and detailed placement
+legalises them with the usual padding (1,864 diodes). The router's antenna check knows an
+SRAM only by its LEF, which gives each input a gate area and a partial
+metal area on Metal2, while in the GDS the input also carries the macro's
+own wire (up to 82.4 of the allowed ratio of 200 by the LEF's
+``ANTENNAMAXAREACAR``), and the kit's rule counts a driver only from the
+metal layer that joins it. A net that climbs above its driver's metal and
+comes down to an SRAM pin can thus break the rule in the GDS while the
+router's check passes; the GDS of commit 8b8c61b did so on
+``u_replay0.u_macro/A_BIST_ADDR[5]`` (``runs/full16.rst``). A diode beside the pin
+joins the pin's side of the net on the lowest metal. The stage writes the
+number of these diodes to ``reports/grt_summary.txt``.
+
+Clock nets get no diode. Each SRAM clock pin is driven by the clock stage's
+own delay cell or buffer 15 to 20 um in front of it, and in run full17
+those fifteen nets used no layer above Metal4, so at every layer step the
+pin's side of the net either joins its driver or holds only its own short
+stubs besides the macro's wire; the GDS check found no marker at an SRAM
+clock pin. With diodes on those nets too (run full16), legalisation put
+some of them up to 220 um from their pins, and lclk and tclk insertion
+rose to 2.763 and 2.785 ns, over the 2.7 ns target.
+
+Legalisation and the later repair leave the diodes less close than the
+name says. In run full17 the nearest diode on an input's net lay a median
+51 um from the pin (Manhattan), over 100 um for 477 of the 1,864 inputs
+and at most 275 um, and 15 inputs had none on their net any more, because
+design repair split their nets with buffers after the diodes were placed.
+The own antenna check on the GDS (section 12.2) judges the result.
+
 Global route runs with 50 congestion rounds on the layers and adjustments of
 section 2.4. The overflow is read from the router's congestion table, whose
 last column on the Total row is the overflow count. An incremental route
@@ -1135,7 +1166,7 @@ target fails when either failed.
      - ``signoff run signoff/nooksack_dll.toml -j 8 --out build/signoff/full``
      - ``build/signoff/full.log``, last 60 lines shown
    * - ``signoff-own``
-     - the four project checks of section 12.2, each through its make
+     - the five project checks of section 12.2, each through its make
        target
      - ``build/own/CHECK.log``, one line per check
 
@@ -1178,6 +1209,10 @@ limit but never raise it.
        release 1.0, utilization, aspect, macro rows and orientation, spine,
        keep-outs, pin sides and order, the committed pin order kept, chains,
        SRAM BIST clock nets, routing and supply layers)
+   * - ``own-antenna``
+     - ``tests/antenna/run.sh``, ``tests/antenna/summary.py``
+     - the kit's antenna deck, made stricter at run time, finds no marker in
+       ``final.gds``, with the SRAMs' own metal and gates
 
 The clock script extracts the routed database once, as sign-off does, with
 the kit's via resistances and the capacitance of each corner (1.12 times at
@@ -1195,6 +1230,27 @@ flop outputs get 100 ps of delay in a copy, because the kit's models switch
 Q in the same time step as the clock. The reset simulation runs on a netlist,
 because Icarus cannot read several constructs of the RTL. CI runs the
 floorplan check on ``place.odb`` and the reset simulation on ``synth.v``.
+
+The antenna check stands in where the sign-off's ``antenna`` check cannot
+see: that check runs ``check_antennas`` on the routed database, which reads
+an SRAM only through its LEF. The own check reads the GDS with the kit's
+antenna deck, edited at run time in three places so that a driver or diode
+protects a gate only from the metal layer that joins it, and a net is held
+to the ratio without a diode (200 for the cumulative metal, 20 for the
+cumulative vias): the diode flag of the whole net is set to 0, each layer's
+ratio also collects the diffusion on its net, and a layer's ratio is 0 where
+diffusion of more than 0.16 um2 is joined up to that layer. The script
+checks that each edit took once, runs KLayout on ``ANTENNA_THREADS``
+threads (4 unless set), and ``tests/antenna/summary.py`` lists every
+marker with its cumulative ratio and the nearest point of its gates. It
+fails on any via or other marker, on a cumulative metal ratio above 220, on
+a rule missing from the report, on a value it cannot read, on a log that
+does not reach the deck's last rule and on an error line of KLayout. A
+cumulative metal ratio from 200 to 220 stands, listed, as the acceptance of
+this check allows: it is not a pass of the kit's rule of 200, and each such
+ratio is named in the run record. The sign-off accepts a
+pending row only for one of its own checks that fails, and its ``antenna``
+check passes, so the gap has no row in ``signoff/pending``.
 
 The clock script measured the insertion misses of run cts3, and the reset
 simulation failed on the final netlist of run full2 until ``scan_out`` was

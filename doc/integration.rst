@@ -13,11 +13,12 @@ kept under ``views/``, and every sign-off run compares them with the ones just
 built.
 
 Every figure below names the run that measured it. The committed views come
-from run full15 (``runs/full15.rst``), the layout of the RTL mends after
-release 1.1, whose LEF abstract and pin list are identical to those of run
-full11, the layout of release 1.1 (``runs/full11.rst``). Section 3.2 was
-measured on run full15. The other figures come from run full11 and were not
-measured again on run full15.
+from run full17 (``runs/full17.rst``), the layout of the RTL mends after
+release 1.1 with an antenna diode at every SRAM input other than the clock
+pins, whose LEF abstract and pin list are identical to those of run full11,
+the layout of release 1.1 (``runs/full11.rst``). Section 3.2 was measured on
+run full17. The other figures come from run full11 and were not measured
+again on runs full15 to full17.
 
 1. Outline and pins
 ===================
@@ -193,25 +194,27 @@ taken from late arrivals alone because every path check removes the derate
 of the shared part of the tree (clock reconvergence pessimism removal), so
 a late arrival against an early one would count that derate as skew.
 
-The table below was measured this way on run full15. Every clock meets
-the specification's 2.7 ns of insertion and its skew limit (0.6 ns on the
-functional clocks, 0.8 ns on ``tclk``). The figures follow, in ns.
+The table below was measured this way on run full17. lclk and tclk miss
+the specification's 2.7 ns of insertion at the slow corner (2.761 and
+2.820 ns, at the flops of ``u_tx_fetch.fetch_data``), cclk and sclk meet
+it, and every clock meets its skew limit (0.6 ns on the functional clocks,
+0.8 ns on ``tclk``). The figures follow, in ns.
 
 ======================  =======  =====  =========  =====  =====  =========  =====  =========
 Mode                    Corner   Clock  Registers  SRAMs  Mean   Insertion  Skew   SRAM lead
 ======================  =======  =====  =========  =====  =====  =========  =====  =========
-``func``                slow     lclk   7,839      7      2.547  2.645      0.353  0.198
-``func``                slow     cclk   2,889      4      2.586  2.646      0.325  0.261
-``func``                slow     sclk   546        0      2.522  2.622      0.240  none
-``func``                typical  lclk   7,839      7      1.652  1.728      0.241  0.120
-``func``                typical  cclk   2,889      4      1.692  1.752      0.226  0.149
-``func``                typical  sclk   546        0      1.590  1.660      0.170  none
-``func``                fast     lclk   7,839      7      1.136  1.207      0.177  0.070
-``func``                fast     cclk   2,889      4      1.175  1.238      0.168  0.085
-``func``                fast     sclk   546        0      1.063  1.118      0.142  none
-``shift``, ``capture``  slow     tclk   11,274     11     2.573  2.677      0.377  0.219
-``shift``, ``capture``  typical  tclk   11,274     11     1.656  1.737      0.259  0.127
-``shift``, ``capture``  fast     tclk   11,274     11     1.129  1.203      0.236  0.071
+``func``                slow     lclk   7,839      7      2.543  2.761      0.440  0.113
+``func``                slow     cclk   2,889      4      2.542  2.641      0.396  0.294
+``func``                slow     sclk   546        0      2.456  2.599      0.284  none
+``func``                typical  lclk   7,839      7      1.654  1.810      0.301  0.058
+``func``                typical  cclk   2,889      4      1.649  1.747      0.300  0.182
+``func``                typical  sclk   546        0      1.548  1.641      0.193  none
+``func``                fast     lclk   7,839      7      1.142  1.258      0.229  0.024
+``func``                fast     cclk   2,889      4      1.135  1.230      0.234  0.115
+``func``                fast     sclk   546        0      1.036  1.102      0.151  none
+``shift``, ``capture``  slow     tclk   11,274     11     2.583  2.820      0.566  0.179
+``shift``, ``capture``  typical  tclk   11,274     11     1.665  1.839      0.401  0.102
+``shift``, ``capture``  fast     tclk   11,274     11     1.137  1.268      0.312  0.056
 ======================  =======  =====  =========  =====  =====  =========  =====  =========
 
 Release 1.1's layout (run full11) missed the insertion target: its sign-off

@@ -1058,8 +1058,11 @@ set mutants 26 and 104 aside under its rule, as in so_mends. Survivor 31 is
 the survivor of the release run, and survivor 100 that of so_mends, both
 explained in the table below. The ``credits`` run then gained 4,200
 back-to-back writes through a whole wrap of the sequence number.
-On that bench the sign-off's bench and coverage checks passed 18 of 18 and
-3 of 3. Its mutant check had not ended when this section was written.
+With that bench, the whole sign-off run of run full16 (commit 8632de3,
+``runs/full16.rst``) passed bench 18 of 18, coverage 3 of 3 and mutants 2
+of 2, with the same draw and verdicts as above: 29 of 30 and 19 of 20
+caught, survivors 31 and 100. The sequence wrap did not catch survivor 31,
+as the explanation below expects.
 
 Mutant 96 (``'open_queue == 3'(q)'`` inverted in the logic of
 ``u_tx_ingress.overlong``) is caught by the overlong TLPs of the ``errors``

@@ -16,12 +16,12 @@
 # of the pin and legalised by the caller. Returns the number of diodes.
 #
 # Clock nets get none. Each SRAM clock pin is driven by the clock stage's
-# own delay cell or buffer 15 to 20 um in front of it, whose output joins
-# the pin on Metal2 or Metal3, so the driver already protects the pin from
-# the lowest metal. A diode there gained nothing, but legalisation put some
-# of them up to 220 um away from the pin, and in run full16 the longer SRAM
-# clock nets raised the latest lclk and tclk arrivals from 2.645 and
-# 2.677 ns to 2.763 and 2.785 ns, over the 2.7 ns insertion target.
+# own delay cell or buffer 15 to 20 um in front of it, on a net that uses
+# no layer above Metal4 (run full17), so at every layer step the pin's side
+# of the net either joins its driver or holds only its own short stubs
+# besides the macro's wire. A diode there would protect nothing more, and
+# its branch would lengthen the SRAM clock net and delay the clock
+# (implementation flow document, section 8).
 
 proc place_macro_diodes {cell halo} {
     set block [ord::get_db_block]

@@ -174,4 +174,5 @@ now also ends with 4,200 back-to-back TLPs through a whole wrap of the
 sequence number, which no run had reached. On that bench the sign-off's
 bench and coverage checks passed (``--only bench,coverage,mutants``, 18 of
 18 and 3 of 3); its mutant check had not ended when this record was
-written.
+written. The whole sign-off run of run full16, on the same RTL and bench,
+passed the mutant check with the same survivors (``full16.rst``).

@@ -397,6 +397,30 @@ Figures with a dash were not measured in that run.
      - 0
      - 0 markers, pass
      - 1.998 (67%)
+   * - ``full16``
+     - 00f21c1 (a diode at every SRAM input), placement and clock tree of
+       a baseline build of 8b8c61b
+     - GDS, views, ``make signoff-tool``: see ``full16.rst``; own clock
+       script failed (insertion 2.763 lclk, 2.785 tclk)
+     - -0.536 (global route); -1.050 (routed, extracted); +0.083 (ECO)
+     - --
+     - -0.259 slow, -0.070 fast (global route); +0.063 slow (ECO)
+     - 0
+     - 0 markers, pass
+     - 2.012 (67%)
+   * - ``full17``
+     - 05f3104 (no diode on clock nets), placement and clock tree as
+       ``full16``
+     - GDS, views, sign-off checks in parts: see ``full17.rst``; own
+       scripts 4 of 5 (insertion 2.761 lclk, 2.820 tclk)
+     - -0.189 (global route); -0.542 (routed, extracted); -0.099 (ECO);
+       +0.0006 (sign-off)
+     - --
+     - +0.156 slow, +0.010 fast (global route); +0.171 slow (ECO);
+       +0.050 fast (sign-off)
+     - 0
+     - DRC running; LVS pass
+     - 2.007 (67%)
 
 Records of the runs follow in ``place1.rst``, ``cts3.rst``,
 ``place5.rst`` to ``place14.rst``, ``cts4.rst``, ``route1.rst``, ``full1.rst``,
@@ -405,7 +429,7 @@ Records of the runs follow in ``place1.rst``, ``cts3.rst``,
 ``full7.rst``, ``full8.rst``, ``full9.rst``, ``closure.rst``, ``cts5.rst``,
 ``cts6.rst``, ``cts7.rst``, ``full10.rst``, ``full11.rst``, ``release11.rst``,
 ``release12.rst``, ``cts8.rst``, ``full12.rst``, ``full13.rst``,
-``full14.rst`` and ``full15.rst``, and the bench
+``full14.rst``, ``full15.rst``, ``full16.rst`` and ``full17.rst``, and the bench
 measurement of ``workload_vc.rst``. For the full runs the DRC column counts
 sign-off DRC markers. The cell area includes the seven SRAMs (0.600 mm2) unless
 stated, and the percentage is of the core.

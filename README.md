@@ -15,9 +15,9 @@ A built-in memory test (March C-, solid and checkerboard backgrounds) checks
 all seven SRAMs through their BIST ports from the ports `mbist_run`,
 `mbist_done` and `mbist_fail[6:0]`.
 
-![Routed layout, run full15](runs/full15_small.png)
+![Routed layout, run full17](runs/full17_small.png)
 
-The picture shows the routed block of run full15: the staging SRAMs in the
+The picture shows the routed block of run full17: the staging SRAMs in the
 north row and the upper middle row, the phase table below the east one, the
 replay SRAMs in the south row, the sample spine down the centre with its
 register arrays at the north and south edges, and the logic bands between the
@@ -29,7 +29,8 @@ rows.
 |---|---|---|---|
 | 1.0 | c3f5f2f | the data link layer, layout of run full9 | SIGNOFF PASS, `--release` PASS (`runs/release1.rst`) |
 | 1.1 | 76dae6b | 1.0 and the memory test, in the outline and pins of 1.0, layout of the release run (identical to run full11) | SIGNOFF PASS, own scripts 4 of 4, `--release` PASS (`runs/release12.rst`); misses the insertion-delay target |
-| mends of 1.1 | 88cb164 | 1.1 with the RTL, constraint and flow mends below, in the outline and pins of 1.1, layout of run full15 | SIGNOFF PASS, own scripts 4 of 4 (`runs/full15.rst`); no release run |
+| mends of 1.1 | 88cb164 | 1.1 with the RTL, constraint and flow mends below, in the outline and pins of 1.1, layout of run full15 | SIGNOFF PASS, own scripts 4 of 4 (`runs/full15.rst`); its GDS breaks the kit's antenna rule inside one SRAM, which the sign-off does not see (`runs/full16.rst`); no release run |
+| antenna mend | 4ed24e8 | the mends of 1.1 with an antenna diode at every SRAM input except the clock pins, layout of run full17 | not signed off: misses the insertion-delay target (2.761 ns lclk, 2.820 ns tclk); the sign-off's checks passed in parts, no whole run (`runs/full17.rst`); own scripts 4 of 5 |
 
 Release 1.0 and release 1.1 passed the sign-off command. Release 1.1 is not
 signed off, because the project's clock script, measured at the sign-off's
@@ -41,6 +42,30 @@ that build (`runs/release12.rst`). A first release run at 8bf08d0, with the
 same stage inputs, had failed the sign-off's `rtl` check in `make signoff`
 alone (`runs/release11.rst`). That check's verdict in a whole run varies on
 identical inputs, for a reason that its output does not give.
+
+## Antenna mend
+
+The GDS of the mends (run full15's layout, rebuilt from commit 8b8c61b)
+breaks the kit's antenna rule inside `u_replay0` at its input
+`A_BIST_ADDR[5]`: cumulative metal ratio 254.3 on Metal4 against 200,
+measured on the GDS with the SRAM's own metal and gates. The sign-off's
+`antenna` check reads the routed database, which knows an SRAM only by its
+LEF, and passed. Since commit 00f21c1 the `grt` stage places an antenna
+diode in front of every SRAM signal input before the first route; since
+commit 05f3104 the clock pins get none (`flow/macro_diodes.tcl`,
+implementation flow document section 8). A new own script, `make
+own-antenna` (`tests/antenna/run.sh`), runs the kit's antenna deck on
+`final.gds`, made stricter at run time so that a driver or diode counts
+only from the metal layer that joins it; it fails on any ratio over 220 and
+lists each ratio from 200 to 220.
+
+Run full17 (`runs/full17.rst`) laid the block out with the diodes: the GDS
+check passes, with one standard-cell gate pair at 200.1 listed. The diodes
+cost clock insertion: the lclk and tclk branch of `u_tx_fetch.fetch_data`
+behind its clock gate in front of `u_stage3`'s pins arrives at 2.761 ns
+(lclk) and 2.820 ns (tclk) against the 2.7 ns target, and that target is
+missed. Run full16 (`runs/full16.rst`), with diodes on the SRAM clock nets
+too, missed it by more (2.763 and 2.785 ns, and SRAM clocks 0.19 ns later).
 
 ## Mends after release 1.1
 
@@ -69,6 +94,7 @@ from a clean checkout of a release commit) has been made for the mends.
 | insertion measurement (`tests/clock/skew.tcl`) | insertion is timed at the sign-off slow-corner parasitics (maximum RC) with the late derate, and skew is the spread of late arrivals | own clock script |
 | clock tree (`flow/cts.tcl`, `flow/eco.tcl`) | delay cells planned from slow-corner delays, upper tree levels kept to one side of the spine, mux root buffers beside the muxes (`runs/cts8.rst`); on the routed database, delay cells of branches later than 2.65 ns are swapped for faster ones (run full15: 33 cells) | own clock script: insertion 2.677 ns at most |
 | ECO hold cells (`flow/eco.tcl`) | setup-critical loads are moved off the hold cells that global route placed on its pessimistic clock estimate, where the extracted hold allows (run full13: 1 ns on the memory test's address counter) | ECO stage reports, sign-off slack |
+| SRAM input diodes (`flow/macro_diodes.tcl`, 00f21c1, 05f3104) | an antenna diode in front of each of the 1,864 SRAM signal inputs other than clock pins, placed before the first route; the GDS of 8b8c61b broke the kit's antenna rule inside `u_replay0` (254.3 against 200) | `make own-antenna` on the GDS: fails on 8b8c61b's GDS, passes on run full17's |
 
 Each new test of the first eleven mends failed on the RTL of release 1.1,
 and the timer-write cases fail on the RTL of commit 33c81a4, before their
@@ -79,43 +105,88 @@ kept outside it.
 
 ## Status
 
-The figures below come from run full15 and `make signoff` on it at commit
-88cb164 (`runs/full15.rst`), unless the table names another run.
+The figures below come from run full17 (`runs/full17.rst`) unless the row
+names another run. The sign-off's checks ran on its layout in parts
+(`signoff run --only`) at commit 4ed24e8 ("full17 sign-off"); its bench,
+coverage and mutant checks, which read the RTL and the bench alone, ran in
+the whole sign-off run on run full16's layout at commit 8632de3 ("full16
+sign-off"), whose RTL and bench are those of run full17. No whole sign-off
+run has been made on run full17.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, func, slow corner (1.08 V, 125 C) | 0 ns | +0.187 ns | full15 sign-off | met |
-| Setup, func, typical / fast corner | 0 ns | +1.554 / +2.240 ns | full15 sign-off | met |
-| Setup and recovery, shift and capture, slow corner | 0 ns | +15.97 ns | full15 sign-off | met |
-| Hold, func, slow / typical / fast | 0 ns | +0.169 / +0.096 / +0.048 ns | full15 sign-off | met |
-| Hold, shift and capture, slow / typical / fast | 0 ns | +0.169 / +0.096 / +0.048 ns | full15 sign-off | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | electrical 28 of 28 | full15 sign-off | met |
-| DRC, LVS, antenna | clean | pass (3 of 3), pass (12 of 12), pass | full15 sign-off | met |
-| RTL against the final netlist (`rtl`) | proved or random-equal | 7 of 7; 8 of 36,587 compare points (bits of `u_tx_lcrc.sequence_part`) on 64 random runs | full15 sign-off | met |
-| Final netlist against synthesis (`equiv`) | proved | 6 of 6 | full15 sign-off | met |
-| Static IR drop | under 3% | 0.177% (VSS), 0.100% (VDD) | full15 sign-off | met |
-| Power, workload, typical corner | -- | 138.9 mW | full15 sign-off | estimate (no glitch power) |
-| Insertion delay, slow corner, maximum RC, 5% OCV | under 2.7 ns | 2.645 lclk, 2.646 cclk, 2.622 sclk, 2.677 ns tclk | full15, own script | met |
-| Skew per functional domain, slow | 0.6 ns | 0.353 lclk, 0.325 cclk, 0.240 ns sclk | full15, own script | met |
-| Skew on tclk, slow | 0.8 ns | 0.377 ns | full15, own script | met |
-| Hold-cell share | under 8% | 2.19% (1,873 cells) | full15, own script | met |
-| Scan shift, eight chains, final netlist | pass | pass, 11,274 flip-flops | full15, own script | met |
-| Control outputs after reset, four-state | no X | none | full15, own script | met |
-| Floorplan and scan rules | 47 rules | 47 pass | full15, own script | met |
-| Transmit / receive cycles per 256-byte TLP (transmit on VC1 and on the workload mix, three TLPs in four on VC1) | 18 | 18.00 / 17.69; transmit on VC0 alone 42.88 (one such TLP in flight, specification section 4.1) | bench `workload`, full15 sign-off; `runs/workload_vc.rst` | met on VC1 |
-| Replay start | 12 link cycles | 9 | bench `replay`, full15 sign-off | met |
-| Idle cycles at a VC switch, with random table reads during weight-1 phases | 0 | 0 | bench `vcswitch`, full15 sign-off | met |
-| Memory test length | 5,129 lclk cycles | 5,129 | bench `resets`, full15 sign-off | met |
+| Setup, func, slow corner (1.08 V, 125 C) | 0 ns | +0.0006 ns | full17 sign-off | met, with 0.6 ps to spare |
+| Setup, func, typical / fast corner | 0 ns | +1.497 / +2.201 ns | full17 sign-off | met |
+| Setup and recovery, shift and capture, slow corner | 0 ns | +15.83 ns | full17 sign-off | met |
+| Hold, func, slow / typical / fast | 0 ns | +0.206 / +0.108 / +0.050 ns | full17 sign-off | met |
+| Hold, shift and capture, slow / typical / fast | 0 ns | +0.205 / +0.108 / +0.050 ns | full17 sign-off | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | electrical 28 of 28 | full17 sign-off | met |
+| DRC, LVS, antenna (routed database) | clean | DRC not finished, LVS 12 of 12, pass | full17 sign-off | STATE_DRC not finished |
+| Antenna ratios on the GDS, SRAMs' own metal and gates included | no marker over 220 (kit's limit 200; 200 to 220 listed) | one gate pair at 200.1 (`_159125_`, Metal4), no other marker | full17, own script | met; the 200.1 stands listed |
+| RTL against the final netlist (`rtl`) | proved or random-equal | 7 of 7, run alone; 8 of 36,587 compare points (bits of `u_tx_lcrc.sequence_part`) on random runs | full17 sign-off | met |
+| Final netlist against synthesis (`equiv`) | proved | 6 of 6 | full17 sign-off | met |
+| Static IR drop | under 3% | not finished at this commit | full17 sign-off | STATE_not finished at this commit |
+| Power, workload, typical corner | -- | not finished at this commit | full17 sign-off | estimate (no glitch power) |
+| Insertion delay, slow corner, maximum RC, 5% OCV | under 2.7 ns | 2.761 lclk, 2.641 cclk, 2.599 sclk, 2.820 ns tclk | full17, own script | missed on lclk and tclk |
+| Skew per functional domain, slow | 0.6 ns | 0.440 lclk, 0.396 cclk, 0.284 ns sclk | full17, own script | met |
+| Skew on tclk, slow | 0.8 ns | 0.566 ns | full17, own script | met |
+| Hold-cell share | under 8% | 1.99% (1,715 cells) | full17, own script | met |
+| Scan shift, eight chains, final netlist | pass | pass, 11,274 flip-flops | full17, own script | met |
+| Control outputs after reset, four-state | no X | none | full17, own script | met |
+| Floorplan and scan rules | 47 rules | 47 pass | full17, own script | met |
+| Transmit / receive cycles per 256-byte TLP (transmit on VC1 and on the workload mix, three TLPs in four on VC1) | 18 | 18.00 / 17.69; transmit on VC0 alone 42.88 (one such TLP in flight, specification section 4.1) | bench `workload`, full16 sign-off; `runs/workload_vc.rst` | met on VC1 |
+| Replay start | 12 link cycles | 9 | bench `replay`, full16 sign-off | met |
+| Idle cycles at a VC switch, with random table reads during weight-1 phases | 0 | 0 | bench `vcswitch`, full16 sign-off | met |
+| Memory test length | 5,129 lclk cycles | 5,129 | bench `resets`, full16 sign-off | met |
 | Memory test against planted faults | every case | 17 of 17 | `make mbist-faults` in CI at 0719118 | met |
-| Bench runs, gate-level runs | all pass | 12 of 12 (18 items), gatesim 24 of 24 | full15 sign-off | met |
-| Coverage, lines / branches | 90% / 90% | 98.79% / 97.09% | full15 sign-off | met |
-| Mutants, all / control | 85% / 70% | 96.7% / 95.0%, survivors 31 (a stuck inverter in the logic of `u_tx_lcrc.sequence_part_next`) and 100 (a reset-removal mutant) | full15 sign-off | met; survivor 31 in `doc/verification.rst`, section 3 |
-| Die area (outline of release 1.0) | at most 3,060,000 um2 | 3,059,389 um2 (2135.52 x 1432.62 um) | full15 sign-off | met |
-| Cells, buffers and ties aside | about 32,000 estimated; sign-off bar 96,000 | 54,262 | full15 size check | over the estimate, reasons by unit in `doc/specification.rst` section 10 |
-| Utilization | 50 to 54% at the start | 52.5% at the start, 67% routed | full15, own script and flow | met |
-| CI (`.ci/run`, empty HOME) | pass | passed at 33c81a4 | CI | not run on the commits of run full15 |
+| Bench runs, gate-level runs | all pass | 12 of 12 (18 items), full16 sign-off; gatesim still running at this commit | full16 / full17 sign-off | STATE_still running at this commit |
+| Coverage, lines / branches | 90% / 90% | 98.79% / 97.09% | full16 sign-off | met |
+| Mutants, all / control | 85% / 70% | 96.7% / 95.0%, survivors 31 (a stuck inverter in the logic of `u_tx_lcrc.sequence_part_next`) and 100 (a reset-removal mutant) | full16 sign-off | met; survivors in `doc/verification.rst`, section 3 |
+| Die area (outline of release 1.0) | at most 3,060,000 um2 | 3,059,389 um2 (2135.52 x 1432.62 um) | full17 sign-off | met |
+| Cells, buffers and ties aside | about 32,000 estimated; sign-off bar 96,000 | size check 2 of 2 passed | full17 size check | over the estimate, reasons by unit in `doc/specification.rst` section 10 |
+| Utilization | 50 to 54% at the start | 52.5% at the start, 67.3% routed | full17, own script and flow | met |
+| CI (`.ci/run`, empty HOME) | pass | passed at 33c81a4 | CI | not run on the commits of run full17 |
 
 ## Closed and open
+
+Closed for the antenna mend: the antenna fault inside `u_replay0` of the
+mends' GDS, by a diode in front of every SRAM signal input other than the
+clock pins (run full17: no ratio over 200 at any SRAM input on the GDS);
+the own GDS antenna check, seen to fail on the GDS of 8b8c61b (254.3 inside
+`u_replay0`) and on a damaged copy of run full16's GDS (`antenna-plate`).
+
+Open for the antenna mend:
+
+- Insertion delay is missed on lclk (2.761 ns) and tclk (2.820 ns) against
+  2.7 ns in run full17. The latest sinks are the flops of
+  `u_tx_fetch.fetch_data`, behind the data clock gate that stands in front
+  of `u_stage3`'s pins, on a branch whose delay cell is already the
+  fastest that the ECO stage swaps to. Its cells stand where they stood in
+  run full15, which met the target (2.645 ns lclk), but its 1.2 mm net past
+  `u_stage2` now runs more on Metal4 and took 0.157 ns against 0.079 ns
+  (`runs/full17.rst`, section 3). Not mended.
+- Sign-off setup at the slow corner is +0.0006 ns (the memory test's
+  `mbist_fail` registers); the flow's own extraction read -0.099 ns there.
+- No whole sign-off run has been made on run full17: its layout checks ran
+  in three parts at commit 4ed24e8 (`slack` alone, `rtl` alone, the rest
+  together), and the bench, coverage
+  and mutant checks come from the whole run on run full16 at commit
+  8632de3 (same RTL and bench). At this commit the layout part had passed 18 checks (among them slack, electrical, antenna, equiv, crossings and LVS) and was still running DRC, power, IR drop and the gate-level bench.
+- The diodes are less close than intended: the nearest diode on an SRAM
+  input's net lies a median 51 um from the pin, over 100 um for 477 of the
+  1,864 inputs and at most 275 um, and 15 inputs have none on their net,
+  because design repair split their nets after the diodes were placed. The
+  GDS check found no marker at those inputs in run full17, but another
+  route may.
+- One standard-cell gate pair (`_159125_`, `sg13g2_nor2_1`) stands at a
+  cumulative ratio of 200.1 against the kit's 200, which the GDS check's
+  acceptance lets stand up to 220.
+- The sign-off's `antenna` check cannot see an SRAM's own metal; the own
+  GDS check stands in. The sign-off accepts a pending row only for one of
+  its checks that fails, so the gap has no row in `signoff/pending`.
+- In the whole sign-off run on run full16 the `rtl` check failed (4 of 6
+  items) while it passed alone on run full17 (7 of 7), as in earlier whole
+  runs.
 
 Closed for the mends after release 1.1: the eleven defects of release 1.1
 in the table above, each RTL mend with a directed test that fails on the
@@ -146,15 +217,12 @@ Open:
 - No release run has been made for the mends: one uninterrupted `make
   signoff` from a clean checkout of a release commit with an empty
   `build/`, then `--release` on that build.
-- The `credits` run's sequence wrap (commit 5ae5a44) came after
-  the sign-off run, so that run's bench, coverage and mutant figures are
-  those of the bench before it. The sign-off's bench, coverage and
-  mutant checks on the later commit (`--only bench,coverage,mutants`)
-  passed bench 18 of 18 and coverage 3 of 3; their mutant check had not
-  ended at this commit.
-- CI (`.ci/run` in a clean clone) has not run on the commits of run full15;
-  it passed at commit 33c81a4, whose function step judged the RTL before
-  the timer-write mend.
+- The `credits` run's sequence wrap (commit 5ae5a44) came after the
+  sign-off run of run full15; the whole sign-off run on run full16, with
+  that bench, passed bench 18 of 18, coverage and mutants.
+- CI (`.ci/run` in a clean clone) has not run on the commits of runs full15
+  to full17; it passed at commit 33c81a4, whose function step judged the
+  RTL before the timer-write mend.
 - Global route times the clock nets on a fitted estimate that reads them
   about 0.6 ns slower than the routed tree, with larger skew between
   branches, so its hold repair places delay cells that the routed tree does
@@ -244,7 +312,7 @@ the earliest arcs for hold (`nooksack_dll_fast_min.lib`), the SDC of the three m
 and the pin order. The text views are kept under `views/`, each with a header
 naming its generator, and every sign-off run compares them with the ones just
 built (`[[rebuilt]]` in `signoff/nooksack_dll.toml`). The committed views come
-from run full15 (commit 88cb164); release 1.1's are at commit 76dae6b and
+from run full17 (commit 4ed24e8), run full15's are at commit 88cb164, release 1.1's at commit 76dae6b and
 release 1.0's at commit c3f5f2f. `doc/integration.rst` gives the integration
 notes.
 
@@ -259,10 +327,19 @@ OpenSTA, KLayout, Verilator, Icarus Verilog, SymbiYosys with ABC (for
 
 The verdict of the sign-off's `rtl` check in a whole run has varied on
 identical inputs (`runs/release11.rst`, `runs/release12.rst`,
-`runs/full14.rst`). It passed in the whole run on run full15, so
-`signoff/pending` holds no row. Where a whole run fails that check again
+`runs/full14.rst`, `runs/full16.rst`). It passed in the whole run on run
+full15 and alone on run full17, so `signoff/pending` holds no row. Where a whole run fails that check again
 while it passes alone on the same build, the check run alone stands in, as
 a pending row whose reason starts with 'tool:'.
+
+The sign-off's `antenna` check runs `check_antennas` on the routed
+database, which knows an SRAM only by its LEF, so it cannot see an antenna
+fault inside an SRAM. The project's `make own-antenna` stands in: it runs
+the kit's antenna deck (KLayout) on the GDS, edited at run time so that a
+driver or diode counts only from the metal layer that joins it. The
+sign-off accepts pending rows only for its own checks that fail, and its
+`antenna` check passes, so this gap stands here and not in
+`signoff/pending`.
 
 ## Use
 
@@ -274,7 +351,8 @@ a pending row whose reason starts with 'tool:'.
 | `make eco` | extraction of the routed block, then three rounds of repair on the extracted parasitics with an incremental route (two in `func`, one for hold at the input ports in `shift`; `flow/extract.tcl`, `flow/eco.tcl`) |
 | `make views` | the hand-off views |
 | `make signoff` | the views, the whole `signoff run` and the project's own scripts |
-| `make signoff-own` | the project's own scripts alone: scan shift, four-state reset simulation, clock skew, insertion and hold-cell share, floorplan rules |
+| `make signoff-own` | the project's own scripts alone: scan shift, four-state reset simulation, clock skew, insertion and hold-cell share, floorplan rules, antenna ratios on the GDS |
+| `make own-antenna` | the antenna ratios of `final.gds` by the kit's deck, made stricter (about 20 minutes on 4 threads, `ANTENNA_THREADS`) |
 | `make own-selftest` | every own script run on a damaged input, passing only when each one fails as it should |
 | `make gatesim NETLIST=...` | the replay start and the idle cycles at a VC switch measured by the bench on a gate netlist |
 | `make formal` | the proof of the deferral bound of `tx_arbiter` |
