@@ -130,10 +130,39 @@ check's acceptance of 220.
 5. Sign-off
 ===========
 
-The sign-off ran on this layout in parts, at commit 4ed24e8 with this run's views committed, in a checkout of its own:
+The sign-off ran on this layout in parts, at commit 4ed24e8 with this
+run's views committed, in a checkout of its own, while run full16's whole
+sign-off run used 8 cores beside it:
 
-* ``--only slack -j 4``: 63 of 63, setup +0.0006 ns (func, slow), hold +0.050 ns (fast), 293 s.
-* ``--only rtl -j 2``: 7 of 7 in 564 s; 8 of 36,587 compare points (bits of ``u_tx_lcrc.sequence_part``) rest on random cycles.
-* ``--only`` every check but bench, coverage, mutants, faults, goals and record, ``-j 6``: lock, rebuilt, design, placement, size, structure, antenna, crossings, equiv, grid, parasitics, electrical, corners, slack and LVS passed; DRC, power, IR drop and the gate-level bench had not ended at this commit.
+* ``--only slack -j 4``: 63 of 63 in 293 s.
+* ``--only rtl -j 2``: 7 of 7 in 564 s; 8 of 36,587 compare points (bits
+  of ``u_tx_lcrc.sequence_part``) rest on 20,000 random cycles.
+* ``--only`` every check but bench, coverage, mutants, rtl, goals, faults
+  and record, ``-j 6``, 5,683 s::
 
-The bench, coverage and mutant checks read the RTL and the bench alone, which run full17 shares with run full16, and passed in run full16's whole sign-off run (``full16.rst``).
+      PASS  lvs          12 of 12 items passed, 2493 s
+      PASS  power        6 of 6 items passed, 3878 s
+      PASS  routing      6 of 6 items passed, 4730 s
+      PASS  macros       15 of 15 items passed, 4783 s
+      PASS  gatesim      24 of 24 items passed, 4804 s
+      PASS  ir           2 of 2 items passed, 4820 s
+      PASS  drc          3 of 3 items passed, 5683 s
+      SIGNOFF PARTIAL nooksack_dll (not signed off): 25 passed; not applicable: frozen, levels;
+        not run: bench, coverage, mutants, rtl, goals, faults, record
+
+  Lock, rebuilt, design, placement, size, structure, antenna, crossings,
+  equiv, grid, parasitics, electrical, corners, slack, exceptions, clocks,
+  constrained and sdc passed too.
+
+The figures: setup +0.0006 / +1.497 / +2.201 ns (func, slow / typical /
+fast), +15.83 ns in shift and capture at the slow corner, hold +0.206 /
++0.108 / +0.050 ns, static IR drop 0.172% (2.07 mV), power 139.0 mW,
+54,262 cells without buffers and ties (77,516 placed), die 3,059,389 um2.
+The worst setup path ends at ``u_mbist.mbist_fail`` as in the flow's
+extraction (section 2), with 0.6 ps to spare.
+
+The bench, coverage, mutant and fault checks read the RTL and the bench
+alone, which run full17 shares with run full16, and passed in run full16's
+whole sign-off run (``full16.rst``). No whole run, and so no ``goals`` or
+``record`` check, has been made on this layout; the own scripts passed 4
+of 5, the clock script failing on insertion (section 3).

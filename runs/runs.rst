@@ -419,7 +419,7 @@ Figures with a dash were not measured in that run.
      - +0.156 slow, +0.010 fast (global route); +0.171 slow (ECO);
        +0.050 fast (sign-off)
      - 0
-     - DRC running; LVS pass
+     - 0 markers, pass
      - 2.007 (67%)
 
 Records of the runs follow in ``place1.rst``, ``cts3.rst``,

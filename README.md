@@ -65,7 +65,8 @@ cost clock insertion: the lclk and tclk branch of `u_tx_fetch.fetch_data`
 behind its clock gate in front of `u_stage3`'s pins arrives at 2.761 ns
 (lclk) and 2.820 ns (tclk) against the 2.7 ns target, and that target is
 missed. Run full16 (`runs/full16.rst`), with diodes on the SRAM clock nets
-too, missed it by more (2.763 and 2.785 ns, and SRAM clocks 0.19 ns later).
+too, missed it as well (2.763 ns lclk, 2.785 ns tclk), with the lclk SRAM
+clocks 0.19 ns later than in run full15.
 
 ## Mends after release 1.1
 
@@ -121,12 +122,12 @@ run has been made on run full17.
 | Hold, func, slow / typical / fast | 0 ns | +0.206 / +0.108 / +0.050 ns | full17 sign-off | met |
 | Hold, shift and capture, slow / typical / fast | 0 ns | +0.205 / +0.108 / +0.050 ns | full17 sign-off | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | electrical 28 of 28 | full17 sign-off | met |
-| DRC, LVS, antenna (routed database) | clean | DRC not finished, LVS 12 of 12, pass | full17 sign-off | STATE_DRC not finished |
+| DRC, LVS, antenna (routed database) | clean | DRC 3 of 3, LVS 12 of 12, pass | full17 sign-off | STATE_DRC 3 of 3 |
 | Antenna ratios on the GDS, SRAMs' own metal and gates included | no marker over 220 (kit's limit 200; 200 to 220 listed) | one gate pair at 200.1 (`_159125_`, Metal4), no other marker | full17, own script | met; the 200.1 stands listed |
 | RTL against the final netlist (`rtl`) | proved or random-equal | 7 of 7, run alone; 8 of 36,587 compare points (bits of `u_tx_lcrc.sequence_part`) on random runs | full17 sign-off | met |
 | Final netlist against synthesis (`equiv`) | proved | 6 of 6 | full17 sign-off | met |
-| Static IR drop | under 3% | not finished at this commit | full17 sign-off | STATE_not finished at this commit |
-| Power, workload, typical corner | -- | not finished at this commit | full17 sign-off | estimate (no glitch power) |
+| Static IR drop | under 3% | 0.172% (2.07 mV) on the worse net | full17 sign-off | STATE_0.172% (2.07 mV) on the worse net |
+| Power, workload, typical corner | -- | 139.0 mW | full17 sign-off | estimate (no glitch power) |
 | Insertion delay, slow corner, maximum RC, 5% OCV | under 2.7 ns | 2.761 lclk, 2.641 cclk, 2.599 sclk, 2.820 ns tclk | full17, own script | missed on lclk and tclk |
 | Skew per functional domain, slow | 0.6 ns | 0.440 lclk, 0.396 cclk, 0.284 ns sclk | full17, own script | met |
 | Skew on tclk, slow | 0.8 ns | 0.566 ns | full17, own script | met |
@@ -139,11 +140,11 @@ run has been made on run full17.
 | Idle cycles at a VC switch, with random table reads during weight-1 phases | 0 | 0 | bench `vcswitch`, full16 sign-off | met |
 | Memory test length | 5,129 lclk cycles | 5,129 | bench `resets`, full16 sign-off | met |
 | Memory test against planted faults | every case | 17 of 17 | `make mbist-faults` in CI at 0719118 | met |
-| Bench runs, gate-level runs | all pass | 12 of 12 (18 items), full16 sign-off; gatesim still running at this commit | full16 / full17 sign-off | STATE_still running at this commit |
+| Bench runs, gate-level runs | all pass | 12 of 12 (18 items), full16 sign-off; gatesim 24 of 24 | full16 / full17 sign-off | STATE_24 of 24 |
 | Coverage, lines / branches | 90% / 90% | 98.79% / 97.09% | full16 sign-off | met |
 | Mutants, all / control | 85% / 70% | 96.7% / 95.0%, survivors 31 (a stuck inverter in the logic of `u_tx_lcrc.sequence_part_next`) and 100 (a reset-removal mutant) | full16 sign-off | met; survivors in `doc/verification.rst`, section 3 |
 | Die area (outline of release 1.0) | at most 3,060,000 um2 | 3,059,389 um2 (2135.52 x 1432.62 um) | full17 sign-off | met |
-| Cells, buffers and ties aside | about 32,000 estimated; sign-off bar 96,000 | size check 2 of 2 passed | full17 size check | over the estimate, reasons by unit in `doc/specification.rst` section 10 |
+| Cells, buffers and ties aside | about 32,000 estimated; sign-off bar 96,000 | 54,262 | full17 size check | over the estimate, reasons by unit in `doc/specification.rst` section 10 |
 | Utilization | 50 to 54% at the start | 52.5% at the start, 67.3% routed | full17, own script and flow | met |
 | CI (`.ci/run`, empty HOME) | pass | passed at 33c81a4 | CI | not run on the commits of run full17 |
 
@@ -171,7 +172,9 @@ Open for the antenna mend:
   in three parts at commit 4ed24e8 (`slack` alone, `rtl` alone, the rest
   together), and the bench, coverage
   and mutant checks come from the whole run on run full16 at commit
-  8632de3 (same RTL and bench). At this commit the layout part had passed 18 checks (among them slack, electrical, antenna, equiv, crossings and LVS) and was still running DRC, power, IR drop and the gate-level bench.
+  8632de3 (same RTL and bench). The layout part gave `SIGNOFF PARTIAL
+  nooksack_dll (not signed off): 25 passed; not applicable: frozen,
+  levels`, with no check failed.
 - The diodes are less close than intended: the nearest diode on an SRAM
   input's net lies a median 51 um from the pin, over 100 um for 477 of the
   1,864 inputs and at most 275 um, and 15 inputs have none on their net,
