@@ -889,8 +889,9 @@ register spreads of 0.265 ns on lclk, 0.228 ns on cclk and 0.145 ns on sclk.
 
 Before the first route, ``flow/macro_diodes.tcl`` places one
 ``sg13g2_antennanp`` in front of every signal input of the seven SRAMs
-except the clock pins, joined to the pin's net, and detailed placement
-legalises them with the usual padding (1,864 diodes). The router's antenna check knows an
+except the clock pins, joined to the pin's net, and one on the cell of
+every standard-cell input that an SRAM output drives, and detailed
+placement legalises them with the usual padding (run full18: 2,131 diodes, 1,864 at SRAM inputs and 267 at gates). The router's antenna check knows an
 SRAM only by its LEF, which gives each input a gate area and a partial
 metal area on Metal2, while in the GDS the input also carries the macro's
 own wire (up to 82.4 of the allowed ratio of 200 by the LEF's
@@ -899,8 +900,15 @@ metal layer that joins it. A net that climbs above its driver's metal and
 comes down to an SRAM pin can thus break the rule in the GDS while the
 router's check passes; the GDS of commit 8b8c61b did so on
 ``u_replay0.u_macro/A_BIST_ADDR[5]`` (``runs/full16.rst``). A diode beside the pin
-joins the pin's side of the net on the lowest metal. The stage writes the
-number of these diodes to ``reports/grt_summary.txt``.
+joins the pin's side of the net on the lowest metal. An SRAM output's
+driver lies inside the macro and joins its net only at the output pin on
+Metal2, so a gate on that net is protected by the driver only where the
+route joins them below the gate's higher layers; the router's repair holds
+this for the route that it saw, and a later route, such as the ECO
+stage's, can move a fault to another net. The diode beside each such gate
+holds whatever the route, for about 1.1 fF on the SRAM output each
+(slow-corner Liberty). The stage writes the number of these diodes to
+``reports/grt_summary.txt``.
 
 Clock nets get no diode. Each SRAM clock pin is driven by the clock stage's
 own delay cell or buffer 15 to 20 um in front of it, and in run full17
@@ -911,11 +919,17 @@ clock pin. With diodes on those nets too (run full16), legalisation put
 some of them up to 220 um from their pins, and lclk and tclk insertion
 rose to 2.763 and 2.785 ns, over the 2.7 ns target.
 
-Legalisation and the later repair leave the diodes less close than the
-name says. In run full17 the nearest diode on an input's net lay a median
-51 um from the pin (Manhattan), over 100 um for 477 of the 1,864 inputs
-and at most 275 um, and 15 inputs had none on their net any more, because
-design repair split their nets with buffers after the diodes were placed.
+Design and timing repair in this stage split some nets with buffers after
+the diodes were placed (run full17: 59 diodes no longer on their pin's
+net, 15 SRAM inputs without a diode). Before the last incremental route of
+the stage, each such diode is joined to its pin's net again and put back
+at its first location, and detailed placement legalises it
+(``rejoin_macro_diodes``; 67 diodes in run full18, the count is in
+``reports/grt_summary.txt``).
+
+Legalisation leaves the diodes less close than the name says. In run full17 the
+nearest diode on an input's net lay a median 51 um from the pin
+(Manhattan), over 100 um for 477 of the 1,864 inputs and at most 275 um.
 The own antenna check on the GDS (section 12.2) judges the result.
 
 Global route runs with 50 congestion rounds on the layers and adjustments of
@@ -995,13 +1009,20 @@ clock stage pads early branches with delay cells planned from placement
 estimates, but routed, the root nets of the register trees detour around
 the SRAMs, and in run full13 the padded branches became the late ones, up to
 2.834 ns against the specification's 2.7 ns. A delay cell whose latest
-sink lies over 2.65 ns is swapped one step at a time for the next faster
+sink lies over 2.62 ns is swapped one step at a time for the next faster
 cell that is no wider (``sg13g2_dlygate4sd3_1``, ``sd2_1``, ``sd1_1``, then
-``sg13g2_buf_4``) until that sink is at 2.65 ns. The margin of 0.05 ns
-covers the new route of the swapped cells' nets and ``tclk``, which reaches
-the same trees through the clock muxes. In run full14 the first round
-swapped 37 cells and insertion fell to 2.663 ns (lclk) and 2.672 ns (tclk).
-The SRAM clock delay cells, which set the SRAMs' lead, are left alone.
+``sg13g2_buf_4``) until that sink is at 2.62 ns. A pad that is already a
+``sg13g2_buf_2``, the clock stage's fastest pad, and still has a sink over
+2.62 ns is taken out: its loads move to its input net, which is routed
+again. The margin of 0.08 ns covers ``tclk``, which this mode does not time
+and which reaches the same sinks through the clock muxes up to 0.06 ns
+after ``lclk``, and the new route of the changed nets. In run full14 the
+first round, then at a limit of 2.65 ns, swapped 37 cells and insertion
+fell to 2.663 ns (lclk) and 2.672 ns (tclk). In run full17, at the same
+limit, the fetch data branch of the transmit path kept its ``sg13g2_buf_2``
+pad and ended at 2.761 ns (lclk) and 2.820 ns (tclk), and the lower limit
+and the removal of such pads came from that run. The SRAM clock delay
+cells, which set the SRAMs' lead, are left alone.
 
 Global route repairs hold on its own estimate of the clock nets, which
 reads them about 0.6 ns slower than the routed tree, with up to 0.3 ns more

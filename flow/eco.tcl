@@ -114,9 +114,11 @@ proc stronger {master_name} {
 # trees whose latest sink, on the extracted parasitics at the slow corner
 # with the late derate, lies over the limit is swapped one step at a time
 # for the next faster cell of the list, which is no wider, until that sink
-# is at the limit or the cell is a buffer (a 2x buffer, the clock stage's
-# fastest pad, stays). The SRAM clock delay cells,
-# which set the SRAMs' lead, are left as they are.
+# is at the limit or the cell is a buffer. A 2x buffer, the clock stage's
+# fastest pad, whose latest sink still lies over the limit is taken out:
+# its loads move to its input net, which is routed again. The SRAM clock
+# delay cells, which set the SRAMs' lead, are left as they are. Returns the
+# nets whose wires must be routed again.
 proc clock_sinks {inst} {
     set sinks {}
     set queue [list $inst]
@@ -161,12 +163,17 @@ proc latest {pins} {
 proc trim_clock_pads {limit} {
     set faster {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
     set swapped 0
+    set removed 0
     set late 0
+    set rerouted {}
+    set pads {}
     foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {![regexp {^[lcs]clk_pad\d+$} $name]} {
-            continue
+        if {[regexp {^[lcs]clk_pad\d+$} [$inst getName]]} {
+            lappend pads $inst
         }
+    }
+    foreach inst $pads {
+        set name [$inst getName]
         set sinks [clock_sinks $inst]
         set before [latest $sinks]
         if {$before <= $limit} {
@@ -175,8 +182,35 @@ proc trim_clock_pads {limit} {
         set master [[$inst getMaster] getName]
         set index [lsearch -exact $faster $master]
         if {$master eq "sg13g2_buf_2"} {
-            # the fastest pad cell of the clock stage; a faster buffer is wider
-            incr late
+            set in_net [[$inst findITerm A] getNet]
+            set out_net [[$inst findITerm X] getNet]
+            if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]] > 0} {
+                error "eco: clock pad $name is not a buffer between two internal nets"
+            }
+            foreach iterm [$out_net getITerms] {
+                if {[$iterm getInst] ne $inst} {
+                    $iterm disconnect
+                    $iterm connect $in_net
+                }
+            }
+            foreach iterm [$inst getITerms] {
+                $iterm disconnect
+            }
+            odb::dbInst_destroy $inst
+            # A pad further down the branch, taken out before, may have left
+            # its loads on this net
+            set rerouted [lsearch -all -inline -not -exact $rerouted $out_net]
+            odb::dbNet_destroy $out_net
+            lappend rerouted $in_net
+            incr removed
+            # The moved pins have no extracted wire in this session, so the
+            # figure after is an estimate until the next extraction
+            set worst [latest $sinks]
+            puts [format "eco: removes clock pad %s (%s, %d sinks, latest %.3f -> %.3f ns before routing)" \
+                $name $master [llength $sinks] $before $worst]
+            if {$worst > $limit} {
+                incr late
+            }
             continue
         }
         if {$index < 0} {
@@ -197,7 +231,8 @@ proc trim_clock_pads {limit} {
             incr late
         }
     }
-    puts "eco: $swapped clock delay cells made faster, $late still with a sink over [format %.3f $limit] ns"
+    puts "eco: $swapped clock delay cells made faster, $removed removed, $late still with a sink over [format %.3f $limit] ns"
+    return $rerouted
 }
 
 # Loads moved off hold cells. Global route repairs hold on its own clock
@@ -339,10 +374,13 @@ proc bypass_hold_cells {margin} {
 global_route -start_incremental
 
 # First, so that the repairs below see the tree as it will be. The limit
-# lies 0.05 ns under the target, since the swapped cells' nets are routed
-# again, and tclk reaches the same trees through the muxes.
+# lies 0.08 ns under the target: tclk, which this mode does not time,
+# reaches the same sinks through the clock muxes up to 0.06 ns after lclk
+# (0.059 ns at the transmit path's fetch data flops in run full17), and the
+# changed cells' nets are routed again.
+set clock_nets {}
 if {$eco_mode eq "func"} {
-    trim_clock_pads 2.65
+    set clock_nets [trim_clock_pads 2.62]
 }
 
 # Design repair would judge each net on its own wire estimate again, so
@@ -468,7 +506,7 @@ foreach inst $changed {
     puts $change_file [format "  %-28s %-22s -> %s" $name $old [[$inst getMaster] getName]]
 }
 
-if {[llength $changed] > 0 || $removed > 0 || [llength $bypass_nets] > 0} {
+if {[llength $changed] > 0 || $removed > 0 || [llength $bypass_nets] > 0 || [llength $clock_nets] > 0} {
     set_placement_padding -global -left 0 -right 0
     detailed_placement
     foreach inst [$block getInsts] {
@@ -488,7 +526,7 @@ if {[llength $changed] > 0 || $removed > 0 || [llength $bypass_nets] > 0} {
             }
         }
     }
-    foreach net $bypass_nets {
+    foreach net [concat $bypass_nets $clock_nets] {
         dict set nets [$net getName] $net
     }
     foreach net [dict values $nets] {

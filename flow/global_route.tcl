@@ -129,6 +129,8 @@ step "repair_timing"
 # more on the repaired route
 repair_electrical
 global_route -start_incremental
+set rejoined_diodes [rejoin_macro_diodes]
+puts "macro diodes joined to their pins' nets again $rejoined_diodes"
 detailed_placement
 set overflow [routed -end_incremental $reports/grt_congestion_final.rpt]
 step "repair_design again"
@@ -148,6 +150,7 @@ estimate_parasitics -global_routing
 set summary [open $reports/grt_summary.txt w]
 puts $summary [format "overflow %d" $overflow]
 puts $summary [format "macro diodes %d" $macro_diodes]
+puts $summary [format "macro diodes joined again %d" $rejoined_diodes]
 foreach corner_name $corner_names {
     foreach {side check} {max setup min hold} {
         set paths [find_timing_paths -scenes $corner_name -path_delay $side -group_path_count 1 -sort_by_slack]
