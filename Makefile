@@ -20,7 +20,7 @@ SRAM_VIEWS := $(foreach macro,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x
                 $(PDK)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib $(PDK)/sg13g2_sram/lef/$(macro).lef)
 SDC_FILES  := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan scan pdn place check image image-units unit-size power-sources cts grt route eco finish clock-check clean
+.PHONY: all synth floorplan scan pdn place check image image-units unit-size power-sources cts grt route eco antenna-eco finish clock-check clean
 
 all: place
 
@@ -97,8 +97,12 @@ eco: route
 	    ECO_FROM=eco1 ECO_TO=eco2 $(OPENROAD) flow/eco.tcl && EXTRACT_STAGE=eco2 $(OPENROAD) flow/extract.tcl && \
 	    ECO_MODE=test ECO_FROM=eco2 ECO_TO=eco $(OPENROAD) flow/eco.tcl && EXTRACT_STAGE=eco $(OPENROAD) flow/extract.tcl'
 
-finish: eco
-	@$(STAGE) finish eco $(BUILD)/final.gds flow/finish.tcl flow/stream_gds.py flow/backend_settings.tcl flow/read_libs.tcl \
+antenna-eco: eco
+	@$(STAGE) antenna_eco eco $(BUILD)/antenna_eco.odb flow/antenna_eco.tcl flow/backend_settings.tcl flow/read_libs.tcl \
+	    -- $(OPENROAD) flow/antenna_eco.tcl
+
+finish: antenna-eco
+	@$(STAGE) finish antenna_eco $(BUILD)/final.gds flow/finish.tcl flow/stream_gds.py flow/backend_settings.tcl flow/read_libs.tcl \
 	    -- $(OPENROAD) flow/finish.tcl
 
 clock-check: finish

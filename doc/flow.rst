@@ -53,8 +53,9 @@ also from ``flow/backend_settings.tcl``.
    * - ``grt``
      - ``global_route.tcl``, ``macro_diodes.tcl``
      - ``grt.odb``
-     - a diode at every SRAM input, global route, design, setup and hold
-       repair with incremental routes, antenna repair
+     - a diode at every SRAM input and at every gate that an SRAM output
+       drives, global route, design, setup and hold repair with incremental
+       routes, diodes joined to their pins' nets again, antenna repair
    * - ``route``
      - ``route.tcl``
      - ``route.odb``
@@ -64,6 +65,11 @@ also from ``flow/backend_settings.tcl``.
      - ``eco.odb``
      - extraction in a session of its own, driver sizing on extracted
        parasitics, incremental detailed route, extraction again
+   * - ``antenna_eco``
+     - ``antenna_eco.tcl``
+     - ``antenna_eco.odb``
+     - gates still over an antenna ratio sized up, incremental detailed
+       route
    * - ``finish``
      - ``finish.tcl``, ``stream_gds.py``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``
@@ -1078,6 +1084,21 @@ sign-off, which sets the margin (``runs/full11.rst``).
 On run full6 the stage sized one buffer and cleared the five pins over the
 slew limit (``runs/eco6.rst``). The three rounds of run full11 are in
 ``runs/full11.rst``.
+
+The ``antenna_eco`` stage (``flow/antenna_eco.tcl``) takes the gates that
+are still over an antenna ratio after the ECO rounds. The router repairs
+antennas with diodes on free sites, and where none is free near the gate,
+each round's diode lands too far from the gate to protect its wire: in run
+full18, twelve diodes on the net of the output buffer ``output32281`` at
+the east edge stood 75 to 102 um from it, and the Metal2 ratio stayed at
+310 against 200 through every round. Since the ratio is the metal area over
+the gate area, the stage replaces each such cell with the smallest
+stronger cell of the same function whose input gate area brings the pin's
+worst ratio 10% under its limit (``sg13g2_buf_2`` to ``sg13g2_buf_8``
+there), legalizes it with every other cell locked, and routes its nets
+again. It reads the pins from ``check_antennas``' report and stops on a
+line that it does not know, or where the report and the command's count
+of violating nets disagree, and writes ``reports/antenna_eco_summary.txt``.
 
 10. Fill and GDS
 ================

@@ -7,7 +7,7 @@ set_thread_count $common(threads)
 
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : $common(build)}]
 set reports $build/reports
-read_db $build/eco.odb
+read_db $build/antenna_eco.odb
 source flow/read_libs.tcl
 set block [ord::get_db_block]
 
