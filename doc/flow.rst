@@ -1027,8 +1027,27 @@ first round, then at a limit of 2.65 ns, swapped 37 cells and insertion
 fell to 2.663 ns (lclk) and 2.672 ns (tclk). In run full17, at the same
 limit, the fetch data branch of the transmit path kept its ``sg13g2_buf_2``
 pad and ended at 2.761 ns (lclk) and 2.820 ns (tclk), and the lower limit
-and the removal of such pads came from that run. The SRAM clock delay
-cells, which set the SRAMs' lead, are left alone.
+and the removal of such pads came from that run. In run full18 the first
+round swapped 73 cells and took out 21 pads and the second round one more,
+and insertion still ended at 2.822 ns (lclk) and 2.851 ns (tclk), on the
+replay read-data branch, which has no pad: its clock gate drives a root
+buffer 240 um away alone (``runs/full18.rst``, section 3). The session's
+own reading of a branch whose pad was taken out has no wire to the moved
+pins and is low until the next extraction. The SRAM clock delay cells,
+which set the SRAMs' lead, are left alone.
+
+After the pads, a root buffer of a gated register tree that stands more
+than 100 um from its clock gate, and whose latest sink lies over the same
+limit, is moved beside the gate and legalized there, and its nets are
+routed again. The clock gate, ``sg13g2_slgcp_1``, has no larger size, and
+driving a long wire it slews slowly: in run full18 the replay read gate
+drove its root buffer 240 um away, and gate and root buffer took 0.89 ns.
+On run full18's route (run full19, ``runs/full19.rst``) the move took lclk
+from 2.822 to 2.672 ns and tclk from 2.851 to 2.702 ns, 2 ps over the
+target on the fetch data flops; with both limits at 2.58 ns (run full20)
+every clock met the target, but setup on the flow's extraction fell to
+-0.274 ns at the AHB read registers on cclk, whose branches lost more pads
+at that limit. The sign-off has not been run on either layout.
 
 Global route repairs hold on its own estimate of the clock nets, which
 reads them about 0.6 ns slower than the routed tree, with up to 0.3 ns more

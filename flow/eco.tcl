@@ -235,6 +235,55 @@ proc trim_clock_pads {limit} {
     return $rerouted
 }
 
+# Root buffers of gated register trees that stand far from their clock
+# gate. The gate (sg13g2_slgcp_1, the only size) then drives the wire up to
+# its root buffer alone: in run full18 the replay read gate drove 240 um to
+# its root buffer, its output slewed at 0.54 ns and the gate and root took
+# 0.89 ns together, and its 128 registers were the latest lclk sinks
+# (2.822 ns). A root buffer more than the given distance from its gate,
+# whose latest sink lies over the limit, is moved beside the gate; the
+# legalization below puts it on the nearest free site and its nets are
+# routed again. Returns the moved buffers.
+proc move_gate_roots {limit distance} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set moved {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        set buffer [lindex $loads 0]
+        if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] gate_x gate_y
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set far [expr {(abs($gate_x - $buffer_x) + abs($gate_y - $buffer_y)) / double($units)}]
+        set worst [latest [clock_sinks $buffer]]
+        if {$far < $distance || $worst <= $limit} {
+            continue
+        }
+        # The clock stage's cells are FIRM; the caller makes it FIRM again
+        # after legalization
+        $buffer setPlacementStatus PLACED
+        $buffer setLocation [expr {$gate_x + [[$inst getMaster] getWidth]}] $gate_y
+        lappend moved $buffer
+        puts [format "eco: moves clock buffer %s %.1f um to its gate %s (latest sink %.3f ns)" \
+            [$buffer getName] $far [$inst getName] $worst]
+    }
+    return $moved
+}
+
 # Loads moved off hold cells. Global route repairs hold on its own clock
 # estimate, which reads the clock nets about 0.6 ns slower than the routed
 # tree and the skew between branches up to 0.3 ns larger (runs/cts8.rst),
@@ -379,8 +428,12 @@ global_route -start_incremental
 # (0.059 ns at the transmit path's fetch data flops in run full17), and the
 # changed cells' nets are routed again.
 set clock_nets {}
+set moved_cells [dict create]
 if {$eco_mode eq "func"} {
     set clock_nets [trim_clock_pads 2.62]
+    foreach buffer [move_gate_roots 2.62 100.0] {
+        dict set moved_cells [$buffer getName] 1
+    }
 }
 
 # Design repair would judge each net on its own wire estimate again, so
@@ -485,7 +538,8 @@ step "repair"
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] ||
+        [dict exists $moved_cells $name]} {
         lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
@@ -513,6 +567,9 @@ if {[llength $changed] > 0 || $removed > 0 || [llength $bypass_nets] > 0 || [lle
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
         }
+    }
+    foreach name [dict keys $moved_cells] {
+        [$block findInst $name] setPlacementStatus FIRM
     }
     check_placement -verbose
 
