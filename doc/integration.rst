@@ -13,12 +13,13 @@ kept under ``views/``, and every sign-off run compares them with the ones just
 built.
 
 Every figure below names the run that measured it. The committed views come
-from run full17 (``runs/full17.rst``), the layout of the RTL mends after
+from run full18 (``runs/full18.rst``), the layout of the RTL mends after
 release 1.1 with an antenna diode at every SRAM input other than the clock
-pins, whose LEF abstract and pin list are identical to those of run full11,
-the layout of release 1.1 (``runs/full11.rst``). Section 3.2 was measured on
-run full17. The other figures come from run full11 and were not measured
-again on runs full15 to full17.
+pins and at every gate that an SRAM output drives, whose LEF abstract and
+pin list are identical to those of run full11, the layout of release 1.1
+(``runs/full11.rst``). Section 3.2 was measured on run full18. The other
+figures come from run full11 and were not measured again on runs full15 to
+full18.
 
 1. Outline and pins
 ===================
@@ -194,27 +195,27 @@ taken from late arrivals alone because every path check removes the derate
 of the shared part of the tree (clock reconvergence pessimism removal), so
 a late arrival against an early one would count that derate as skew.
 
-The table below was measured this way on run full17. lclk and tclk miss
-the specification's 2.7 ns of insertion at the slow corner (2.761 and
-2.820 ns, at the flops of ``u_tx_fetch.fetch_data``), cclk and sclk meet
-it, and every clock meets its skew limit (0.6 ns on the functional clocks,
-0.8 ns on ``tclk``). The figures follow, in ns.
+The table below was measured this way on run full18. lclk and tclk miss
+the specification's 2.7 ns of insertion at the slow corner (2.822 and
+2.851 ns, at the flops of ``u_replay_buffer.replay_tlp_data``), cclk and
+sclk meet it, and every clock meets its skew limit (0.6 ns on the
+functional clocks, 0.8 ns on ``tclk``). The figures follow, in ns.
 
 ======================  =======  =====  =========  =====  =====  =========  =====  =========
 Mode                    Corner   Clock  Registers  SRAMs  Mean   Insertion  Skew   SRAM lead
 ======================  =======  =====  =========  =====  =====  =========  =====  =========
-``func``                slow     lclk   7,839      7      2.543  2.761      0.440  0.113
-``func``                slow     cclk   2,889      4      2.542  2.641      0.396  0.294
-``func``                slow     sclk   546        0      2.456  2.599      0.284  none
-``func``                typical  lclk   7,839      7      1.654  1.810      0.301  0.058
-``func``                typical  cclk   2,889      4      1.649  1.747      0.300  0.182
-``func``                typical  sclk   546        0      1.548  1.641      0.193  none
-``func``                fast     lclk   7,839      7      1.142  1.258      0.229  0.024
-``func``                fast     cclk   2,889      4      1.135  1.230      0.234  0.115
-``func``                fast     sclk   546        0      1.036  1.102      0.151  none
-``shift``, ``capture``  slow     tclk   11,274     11     2.583  2.820      0.566  0.179
-``shift``, ``capture``  typical  tclk   11,274     11     1.665  1.839      0.401  0.102
-``shift``, ``capture``  fast     tclk   11,274     11     1.137  1.268      0.312  0.056
+``func``                slow     lclk   7,839      7      2.526  2.822      0.531  0.114
+``func``                slow     cclk   2,889      4      2.555  2.618      0.382  0.157
+``func``                slow     sclk   546        0      2.471  2.614      0.311  none
+``func``                typical  lclk   7,839      7      1.640  1.801      0.311  0.062
+``func``                typical  cclk   2,889      4      1.662  1.736      0.293  0.084
+``func``                typical  sclk   546        0      1.564  1.652      0.184  none
+``func``                fast     lclk   7,839      7      1.131  1.219      0.185  0.030
+``func``                fast     cclk   2,889      4      1.148  1.224      0.234  0.043
+``func``                fast     sclk   546        0      1.052  1.106      0.114  none
+``shift``, ``capture``  slow     tclk   11,274     11     2.543  2.851      0.640  0.126
+``shift``, ``capture``  typical  tclk   11,274     11     1.641  1.813      0.397  0.066
+``shift``, ``capture``  fast     tclk   11,274     11     1.125  1.221      0.256  0.031
 ======================  =======  =====  =========  =====  =====  =========  =====  =========
 
 Release 1.1's layout (run full11) missed the insertion target: its sign-off

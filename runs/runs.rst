@@ -421,6 +421,41 @@ Figures with a dash were not measured in that run.
      - 0
      - 0 markers, pass
      - 2.007 (67%)
+   * - ``full18``
+     - c666bb9 (diodes at SRAM gates, diodes joined again, late clock pads
+       taken out, antenna ECO), from an empty build
+     - GDS, views, ``make signoff-tool``: electrical failed, 30 other checks passed by 8990 s, faults and record not ended; own scripts 4 of
+       5 (insertion 2.822 lclk, 2.851 tclk)
+     - -0.718 (global route); -1.244 (routed, extracted); +0.139 (ECO);
+       slack passed (sign-off)
+     - --
+     - +0.090 slow, +0.077 fast (global route); +0.072 slow (ECO);
+       slack passed fast (sign-off)
+     - 0
+     - 0 markers, pass
+     - 2.014 (68%)
+   * - ``full19``
+     - a68dd42 (root buffer beside its clock gate), ECO stage on
+       ``full18``'s route
+     - GDS; own clock script: insertion 2.672 lclk, 2.702 tclk; no
+       sign-off (``full19.rst``)
+     - +0.051 (ECO)
+     - --
+     - +0.063 slow (ECO)
+     - 0
+     - 0 markers (router)
+     - --
+   * - ``full20``
+     - a68dd42 with the ECO limits at 2.58 ns (not committed), ECO stage
+       on ``full18``'s route
+     - GDS; own clock script: every clock met (2.579 lclk, 2.609 tclk);
+       no sign-off (``full19.rst``)
+     - -0.274 (ECO)
+     - --
+     - +0.103 slow (ECO)
+     - 0
+     - 0 markers (router)
+     - 2.011 (67%)
 
 Records of the runs follow in ``place1.rst``, ``cts3.rst``,
 ``place5.rst`` to ``place14.rst``, ``cts4.rst``, ``route1.rst``, ``full1.rst``,
@@ -429,7 +464,8 @@ Records of the runs follow in ``place1.rst``, ``cts3.rst``,
 ``full7.rst``, ``full8.rst``, ``full9.rst``, ``closure.rst``, ``cts5.rst``,
 ``cts6.rst``, ``cts7.rst``, ``full10.rst``, ``full11.rst``, ``release11.rst``,
 ``release12.rst``, ``cts8.rst``, ``full12.rst``, ``full13.rst``,
-``full14.rst``, ``full15.rst``, ``full16.rst`` and ``full17.rst``, and the bench
+``full14.rst``, ``full15.rst``, ``full16.rst``, ``full17.rst``, ``full18.rst``
+and ``full19.rst`` (runs full19 and full20), and the bench
 measurement of ``workload_vc.rst``. For the full runs the DRC column counts
 sign-off DRC markers. The cell area includes the seven SRAMs (0.600 mm2) unless
 stated, and the percentage is of the core.

@@ -15,9 +15,9 @@ A built-in memory test (March C-, solid and checkerboard backgrounds) checks
 all seven SRAMs through their BIST ports from the ports `mbist_run`,
 `mbist_done` and `mbist_fail[6:0]`.
 
-![Routed layout, run full17](runs/full17_small.png)
+![Routed layout, run full18](runs/full18_small.png)
 
-The picture shows the routed block of run full17: the staging SRAMs in the
+The picture shows the routed block of run full18: the staging SRAMs in the
 north row and the upper middle row, the phase table below the east one, the
 replay SRAMs in the south row, the sample spine down the centre with its
 register arrays at the north and south edges, and the logic bands between the
@@ -31,6 +31,7 @@ rows.
 | 1.1 | 76dae6b | 1.0 and the memory test, in the outline and pins of 1.0, layout of the release run (identical to run full11) | SIGNOFF PASS, own scripts 4 of 4, `--release` PASS (`runs/release12.rst`); misses the insertion-delay target |
 | mends of 1.1 | 88cb164 | 1.1 with the RTL, constraint and flow mends below, in the outline and pins of 1.1, layout of run full15 | SIGNOFF PASS, own scripts 4 of 4 (`runs/full15.rst`); its GDS breaks the kit's antenna rule inside one SRAM, which the sign-off does not see (`runs/full16.rst`); no release run |
 | antenna mend | 4ed24e8 | the mends of 1.1 with an antenna diode at every SRAM input except the clock pins, layout of run full17 | not signed off: misses the insertion-delay target (2.761 ns lclk, 2.820 ns tclk); the sign-off's checks passed in parts, no whole run (`runs/full17.rst`); own scripts 4 of 5 |
+| antenna mend, second layout | b6e2747 | the antenna mend with diodes also at the gates that SRAM outputs drive, diodes joined to their pins' nets after repair, late clock pads taken out and the antenna ECO stage, layout of run full18 | not signed off: whole sign-off run failed `electrical` (SRAM output capacitance after the ECO buffers) and the own clock script (insertion 2.822 ns lclk, 2.851 ns tclk); `rtl`, `drc`, `lvs`, `slack`, `antenna` and the GDS antenna check passed (`runs/full18.rst`) |
 
 Release 1.0 and release 1.1 passed the sign-off command. Release 1.1 is not
 signed off, because the project's clock script, measured at the sign-off's
@@ -50,23 +51,33 @@ breaks the kit's antenna rule inside `u_replay0` at its input
 `A_BIST_ADDR[5]`: cumulative metal ratio 254.3 on Metal4 against 200,
 measured on the GDS with the SRAM's own metal and gates. The sign-off's
 `antenna` check reads the routed database, which knows an SRAM only by its
-LEF, and passed. Since commit 00f21c1 the `grt` stage places an antenna
-diode in front of every SRAM signal input before the first route; since
-commit 05f3104 the clock pins get none (`flow/macro_diodes.tcl`,
-implementation flow document section 8). A new own script, `make
-own-antenna` (`tests/antenna/run.sh`), runs the kit's antenna deck on
+LEF, and passed. The `grt` stage now places an antenna diode in front of
+every SRAM signal input other than the clock pins and on the cell of every
+gate that an SRAM output drives, before the first route, and joins each
+diode that design repair moved off its pin's net to that net again
+(`flow/macro_diodes.tcl`, implementation flow document section 8). An
+`antenna_eco` stage after the ECO stage sizes up any gate still over a
+ratio (`flow/antenna_eco.tcl`, section 9.1). The own script `make
+own-antenna` (`tests/antenna/run.sh`) runs the kit's antenna deck on
 `final.gds`, made stricter at run time so that a driver or diode counts
-only from the metal layer that joins it; it fails on any ratio over 220 and
-lists each ratio from 200 to 220.
+only from the metal layer that joins it; it fails on any ratio over 220
+and lists each ratio from 200 to 220.
 
-Run full17 (`runs/full17.rst`) laid the block out with the diodes: the GDS
-check passes, with one standard-cell gate pair at 200.1 listed. The diodes
-cost clock insertion: the lclk and tclk branch of `u_tx_fetch.fetch_data`
-behind its clock gate in front of `u_stage3`'s pins arrives at 2.761 ns
-(lclk) and 2.820 ns (tclk) against the 2.7 ns target, and that target is
-missed. Run full16 (`runs/full16.rst`), with diodes on the SRAM clock nets
-too, missed it as well (2.763 ns lclk, 2.785 ns tclk), with the lclk SRAM
-clocks 0.19 ns later than in run full15.
+Run full18 (`runs/full18.rst`) laid the block out from an empty build with
+2,131 such diodes (1,864 at SRAM inputs, 267 at gates): the GDS check
+passes, with three standard-cell gate pairs at 201.1 to 203.4 listed, and
+the sign-off's `antenna` check passes. The insertion-delay target (2.7 ns)
+is still missed: 2.822 ns on lclk and 2.851 ns on tclk, at the replay
+read-data flops, whose clock gate drives a root buffer 240 um away alone.
+Runs full16 and full17 (`runs/full16.rst`, `runs/full17.rst`) missed it
+too, on other branches. Two trials of the ECO stage on run full18's route
+(`runs/full19.rst`) show the way: moving that root buffer beside its gate
+(commit a68dd42, run full19) brought lclk to 2.672 ns and tclk to
+2.702 ns; with the ECO limits lowered to 2.58 ns as well (run full20, not
+committed) every clock met the target, but setup on the flow's extraction
+fell to -0.274 ns at the AHB read registers. The sign-off has not been run
+on either trial. The flow at commit a68dd42 and later builds run full19's
+layout, not run full18's.
 
 ## Mends after release 1.1
 
@@ -95,7 +106,9 @@ from a clean checkout of a release commit) has been made for the mends.
 | insertion measurement (`tests/clock/skew.tcl`) | insertion is timed at the sign-off slow-corner parasitics (maximum RC) with the late derate, and skew is the spread of late arrivals | own clock script |
 | clock tree (`flow/cts.tcl`, `flow/eco.tcl`) | delay cells planned from slow-corner delays, upper tree levels kept to one side of the spine, mux root buffers beside the muxes (`runs/cts8.rst`); on the routed database, delay cells of branches later than 2.65 ns are swapped for faster ones (run full15: 33 cells) | own clock script: insertion 2.677 ns at most |
 | ECO hold cells (`flow/eco.tcl`) | setup-critical loads are moved off the hold cells that global route placed on its pessimistic clock estimate, where the extracted hold allows (run full13: 1 ns on the memory test's address counter) | ECO stage reports, sign-off slack |
-| SRAM input diodes (`flow/macro_diodes.tcl`, 00f21c1, 05f3104) | an antenna diode in front of each of the 1,864 SRAM signal inputs other than clock pins, placed before the first route; the GDS of 8b8c61b broke the kit's antenna rule inside `u_replay0` (254.3 against 200) | `make own-antenna` on the GDS: fails on 8b8c61b's GDS, passes on run full17's |
+| SRAM diodes (`flow/macro_diodes.tcl`, 00f21c1, 05f3104, 184e8b2) | an antenna diode in front of each of the 1,864 SRAM signal inputs other than clock pins and on each of the 267 gates that SRAM outputs drive, placed before the first route and joined to their pins' nets again after design repair; the GDS of 8b8c61b broke the kit's antenna rule inside `u_replay0` (254.3 against 200) | `make own-antenna` on the GDS: fails on 8b8c61b's GDS, passes on runs full17 and full18 |
+| antenna ECO (`flow/antenna_eco.tcl`, c666bb9) | a gate still over an antenna ratio after the ECO rounds is sized up to a twin with enough gate area; run full18's router diodes for the `ahb_irq` output buffer stood 75 to 102 um from it and its Metal2 ratio stayed at 310 through two ECO rounds | a trial on run full18's second-round database: the net cleared, no router marker; nothing left to size on run full18's final database |
+| late clock pads (`flow/eco.tcl`, 184e8b2) | a `sg13g2_buf_2` clock pad whose sinks are still late is taken out, and the limit is 2.62 ns (was 2.65) | own clock script: misses on run full18 (section Antenna mend) |
 
 Each new test of the first eleven mends failed on the RTL of release 1.1,
 and the timer-write cases fail on the RTL of commit 33c81a4, before their
@@ -106,90 +119,83 @@ kept outside it.
 
 ## Status
 
-The figures below come from run full17 (`runs/full17.rst`) unless the row
-names another run. The sign-off's checks ran on its layout in parts
-(`signoff run --only`) at commit 4ed24e8 ("full17 sign-off"); its bench,
-coverage and mutant checks, which read the RTL and the bench alone, ran in
-the whole sign-off run on run full16's layout at commit 8632de3 ("full16
-sign-off"), whose RTL and bench are those of run full17. No whole sign-off
-run has been made on run full17.
+The figures below come from run full18 (`runs/full18.rst`) unless the row
+names another run. `make signoff-tool SIGNOFF_FLAGS=--record` ran the whole
+sign-off on its layout at commit b6e2747 ("full18 sign-off"), and `make
+signoff-own` the project's own scripts.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, func, slow corner (1.08 V, 125 C) | 0 ns | +0.0006 ns | full17 sign-off | met, with 0.6 ps to spare |
-| Setup, func, typical / fast corner | 0 ns | +1.497 / +2.201 ns | full17 sign-off | met |
-| Setup and recovery, shift and capture, slow corner | 0 ns | +15.83 ns | full17 sign-off | met |
-| Hold, func, slow / typical / fast | 0 ns | +0.206 / +0.108 / +0.050 ns | full17 sign-off | met |
-| Hold, shift and capture, slow / typical / fast | 0 ns | +0.205 / +0.108 / +0.050 ns | full17 sign-off | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | electrical 28 of 28 | full17 sign-off | met |
-| DRC, LVS, antenna (routed database) | clean | DRC 3 of 3, LVS 12 of 12, pass | full17 sign-off | STATE_DRC 3 of 3 |
-| Antenna ratios on the GDS, SRAMs' own metal and gates included | no marker over 220 (kit's limit 200; 200 to 220 listed) | one gate pair at 200.1 (`_159125_`, Metal4), no other marker | full17, own script | met; the 200.1 stands listed |
-| RTL against the final netlist (`rtl`) | proved or random-equal | 7 of 7, run alone; 8 of 36,587 compare points (bits of `u_tx_lcrc.sequence_part`) on random runs | full17 sign-off | met |
-| Final netlist against synthesis (`equiv`) | proved | 6 of 6 | full17 sign-off | met |
-| Static IR drop | under 3% | 0.172% (2.07 mV) on the worse net | full17 sign-off | STATE_0.172% (2.07 mV) on the worse net |
-| Power, workload, typical corner | -- | 139.0 mW | full17 sign-off | estimate (no glitch power) |
-| Insertion delay, slow corner, maximum RC, 5% OCV | under 2.7 ns | 2.761 lclk, 2.641 cclk, 2.599 sclk, 2.820 ns tclk | full17, own script | missed on lclk and tclk |
-| Skew per functional domain, slow | 0.6 ns | 0.440 lclk, 0.396 cclk, 0.284 ns sclk | full17, own script | met |
-| Skew on tclk, slow | 0.8 ns | 0.566 ns | full17, own script | met |
-| Hold-cell share | under 8% | 1.99% (1,715 cells) | full17, own script | met |
-| Scan shift, eight chains, final netlist | pass | pass, 11,274 flip-flops | full17, own script | met |
-| Control outputs after reset, four-state | no X | none | full17, own script | met |
-| Floorplan and scan rules | 47 rules | 47 pass | full17, own script | met |
-| Transmit / receive cycles per 256-byte TLP (transmit on VC1 and on the workload mix, three TLPs in four on VC1) | 18 | 18.00 / 17.69; transmit on VC0 alone 42.88 (one such TLP in flight, specification section 4.1) | bench `workload`, full16 sign-off; `runs/workload_vc.rst` | met on VC1 |
-| Replay start | 12 link cycles | 9 | bench `replay`, full16 sign-off | met |
-| Idle cycles at a VC switch, with random table reads during weight-1 phases | 0 | 0 | bench `vcswitch`, full16 sign-off | met |
-| Memory test length | 5,129 lclk cycles | 5,129 | bench `resets`, full16 sign-off | met |
+| Sign-off verdict | SIGNOFF PASS | electrical failed (19 of 28: capacitance at `u_replay1.u_macro/A_DOUT[32]` 125.6 fF and `A_DOUT[29]` 83.87 fF against 64 fF, slow corner); every other check that had ended passed; `faults` and `record` had not ended when these figures were written | full18 sign-off | not signed off |
+| Setup, func, slow corner (1.08 V, 125 C) | 0 ns | slack 63 of 63 passed | full18 sign-off | met (figure not read off) |
+| Setup, func, typical / fast corner | 0 ns | slack 63 of 63 passed | full18 sign-off | slack 63 of 63 passed_STATE |
+| Setup and recovery, shift and capture, slow corner | 0 ns | slack 63 of 63 passed | full18 sign-off | slack 63 of 63 passed_STATE |
+| Hold, func, slow / typical / fast | 0 ns | slack 63 of 63 passed | full18 sign-off | slack 63 of 63 passed_STATE |
+| Hold, shift and capture, slow / typical / fast | 0 ns | slack 63 of 63 passed | full18 sign-off | slack 63 of 63 passed_STATE |
+| Slew, capacitance, fanout | Liberty and SDC limits | 19 of 28; five SRAM output pins over their capacitance limit (worst 125.6 fF against 64) | full18 sign-off | 19 of 28; five SRAM output pins over their capacitance limit (worst 125.6 fF against 64)_STATE |
+| DRC, LVS, antenna (routed database) | clean | DRC 3 of 3, LVS 12 of 12, antenna 1 of 1 | full18 sign-off | met |
+| Antenna ratios on the GDS, SRAMs' own metal and gates included | no marker over 220 (kit's limit 200; 200 to 220 listed) | three standard-cell gate pairs at 201.1, 201.7 and 203.4 (hold cells of the shift round at the west edge), no marker at an SRAM | full18, own script | met; the three ratios over 200 stand listed |
+| RTL against the final netlist (`rtl`) | proved or random-equal | 7 of 7 in the whole run; 8 of 36,587 compare points on random runs | full18 sign-off | met |
+| Final netlist against synthesis (`equiv`) | proved | 6 of 6 | full18 sign-off | met |
+| Static IR drop | under 3% | ir 2 of 2 passed | full18 sign-off | met (figure not read off) |
+| Power, workload, typical corner | -- | power 6 of 6 passed (figure not read off) | full18 sign-off | estimate (no glitch power) |
+| Insertion delay, slow corner, maximum RC, 5% OCV | under 2.7 ns | 2.822 lclk, 2.618 cclk, 2.614 sclk, 2.851 ns tclk | full18, own script | missed on lclk and tclk |
+| Skew per functional domain, slow | 0.6 ns | 0.531 lclk, 0.382 cclk, 0.311 ns sclk | full18, own script | met |
+| Skew on tclk, slow | 0.8 ns | 0.640 ns | full18, own script | met |
+| Hold-cell share | under 8% | 2.33% (2,020 cells) | full18, own script | met |
+| Scan shift, eight chains, final netlist | pass | pass, 11,274 flip-flops | full18, own script | met |
+| Control outputs after reset, four-state | no X | none | full18, own script | met |
+| Floorplan and scan rules | 47 rules | 47 pass | full18, own script | met |
+| Transmit / receive cycles per 256-byte TLP (transmit on VC1 and on the workload mix, three TLPs in four on VC1) | 18 | 18.00 / 17.69; transmit on VC0 alone 42.88 (one such TLP in flight, specification section 4.1) | bench `workload`; `runs/workload_vc.rst` | met on VC1 |
+| Replay start | 12 link cycles | 9 | bench `replay` | met |
+| Idle cycles at a VC switch, with random table reads during weight-1 phases | 0 | 0 | bench `vcswitch` | met |
+| Memory test length | 5,129 lclk cycles | 5,129 | bench `resets` | met |
 | Memory test against planted faults | every case | 17 of 17 | `make mbist-faults` in CI at 0719118 | met |
-| Bench runs, gate-level runs | all pass | 12 of 12 (18 items), full16 sign-off; gatesim 24 of 24 | full16 / full17 sign-off | STATE_24 of 24 |
-| Coverage, lines / branches | 90% / 90% | 98.79% / 97.09% | full16 sign-off | met |
-| Mutants, all / control | 85% / 70% | 96.7% / 95.0%, survivors 31 (a stuck inverter in the logic of `u_tx_lcrc.sequence_part_next`) and 100 (a reset-removal mutant) | full16 sign-off | met; survivors in `doc/verification.rst`, section 3 |
-| Die area (outline of release 1.0) | at most 3,060,000 um2 | 3,059,389 um2 (2135.52 x 1432.62 um) | full17 sign-off | met |
-| Cells, buffers and ties aside | about 32,000 estimated; sign-off bar 96,000 | 54,262 | full17 size check | over the estimate, reasons by unit in `doc/specification.rst` section 10 |
-| Utilization | 50 to 54% at the start | 52.5% at the start, 67.3% routed | full17, own script and flow | met |
-| CI (`.ci/run`, empty HOME) | pass | passed at 33c81a4 | CI | not run on the commits of run full17 |
+| Bench runs, gate-level runs | all pass | bench 18 of 18, gatesim 24 of 24 | full18 sign-off | met |
+| Coverage, lines / branches | 90% / 90% | coverage 3 of 3 | full18 sign-off | met |
+| Mutants, all / control | 85% / 70% | mutants 2 of 2, survivor 31 (all draw) as before | full18 sign-off | met; survivors in `doc/verification.rst`, section 3 |
+| Die area (outline of release 1.0) | at most 3,060,000 um2 | 3,059,389 um2 (2135.52 x 1432.62 um) | full18 sign-off | met |
+| Cells, buffers and ties aside | about 32,000 estimated; sign-off bar 96,000 | size 2 of 2 passed | full18 size check | over the estimate, reasons by unit in `doc/specification.rst` section 10 |
+| Utilization | 50 to 54% at the start | 52.5% at the start, 68% routed | full18 flow | met |
+| CI (`.ci/run`, empty HOME) | pass | passed at 33c81a4 | CI | not run on the commits of runs full15 to full18 |
 
 ## Closed and open
 
 Closed for the antenna mend: the antenna fault inside `u_replay0` of the
 mends' GDS, by a diode in front of every SRAM signal input other than the
-clock pins (run full17: no ratio over 200 at any SRAM input on the GDS);
-the own GDS antenna check, seen to fail on the GDS of 8b8c61b (254.3 inside
-`u_replay0`) and on a damaged copy of run full16's GDS (`antenna-plate`).
+clock pins (runs full17 and full18: no ratio over 200 at any SRAM pin on
+the GDS); a diode at every gate that an SRAM output drives, and every
+diode joined to its pin's net again after design repair (run full18: 67
+diodes joined again); the antenna ECO stage for gates that the router's
+diodes cannot protect; the own GDS antenna check, seen to fail on the GDS
+of 8b8c61b (254.3 inside `u_replay0`) and on a damaged copy of run
+full16's GDS (`antenna-plate`).
 
 Open for the antenna mend:
 
-- Insertion delay is missed on lclk (2.761 ns) and tclk (2.820 ns) against
-  2.7 ns in run full17. The latest sinks are the flops of
-  `u_tx_fetch.fetch_data`, behind the data clock gate that stands in front
-  of `u_stage3`'s pins, on a branch whose delay cell is already the
-  fastest that the ECO stage swaps to. Its cells stand where they stood in
-  run full15, which met the target (2.645 ns lclk), but its 1.2 mm net past
-  `u_stage2` now runs more on Metal4 and took 0.157 ns against 0.079 ns
-  (`runs/full17.rst`, section 3). Not mended.
-- Sign-off setup at the slow corner is +0.0006 ns (the memory test's
-  `mbist_fail` registers); the flow's own extraction read -0.099 ns there.
-- No whole sign-off run has been made on run full17: its layout checks ran
-  in three parts at commit 4ed24e8 (`slack` alone, `rtl` alone, the rest
-  together), and the bench, coverage
-  and mutant checks come from the whole run on run full16 at commit
-  8632de3 (same RTL and bench). The layout part gave `SIGNOFF PARTIAL
-  nooksack_dll (not signed off): 25 passed; not applicable: frozen,
-  levels`, with no check failed.
-- The diodes are less close than intended: the nearest diode on an SRAM
-  input's net lies a median 51 um from the pin, over 100 um for 477 of the
-  1,864 inputs and at most 275 um, and 15 inputs have none on their net,
-  because design repair split their nets after the diodes were placed. The
-  GDS check found no marker at those inputs in run full17, but another
-  route may.
-- One standard-cell gate pair (`_159125_`, `sg13g2_nor2_1`) stands at a
-  cumulative ratio of 200.1 against the kit's 200, which the GDS check's
-  acceptance lets stand up to 220.
+- Insertion delay is missed on lclk (2.822 ns) and tclk (2.851 ns) against
+  2.7 ns in run full18, at the replay read-data flops behind a clock gate
+  that drives its root buffer 240 um away alone (`runs/full18.rst`,
+  section 3). Run full19 (commit a68dd42) misses tclk by 2 ps; run full20
+  meets every clock but misses setup on the flow's extraction
+  (`runs/full19.rst`). No sign-off run on either.
+- The whole sign-off run on run full18 failed `electrical`: `u_replay1.u_macro/A_DOUT[32]` carries 125.6 fF and `A_DOUT[29]` 83.87 fF against the 64 fF limit at the slow corner (five pins over). Each ECO round buffered the SRAM output with an `sg13g2_buf_8` placed at the macro's origin, which legalization moved up to 258 um away, so the wire from the pin to the buffer stays long. Mend: place such a buffer at the driving pin. Its `faults` and `record` checks had not ended when this was written.
+- The diodes stand less close than intended: legalization puts many of
+  them tens of microns from their pin (run full17: median 51 um, at most
+  275 um). The GDS check found no marker at an SRAM pin in runs full17 and
+  full18, but another route may.
+- Three standard-cell gate pairs (hold cells that the ECO stage's shift
+  round put at the west edge) stand at cumulative ratios of 201.1, 201.7
+  and 203.4 against the kit's 200, which the GDS check's acceptance lets
+  stand up to 220.
+- Each ECO round that buffers an SRAM output places the buffer at the
+  macro's origin, which legalization then moves up to 258 um away; in run
+  full18 `u_replay1`'s `A_DOUT[32]` passes through three such buffers.
 - The sign-off's `antenna` check cannot see an SRAM's own metal; the own
   GDS check stands in. The sign-off accepts a pending row only for one of
   its checks that fails, so the gap has no row in `signoff/pending`.
-- In the whole sign-off run on run full16 the `rtl` check failed (4 of 6
-  items) while it passed alone on run full17 (7 of 7), as in earlier whole
-  runs.
+- `flow/antenna_eco.tcl` repeats the legalization and reroute steps of
+  `flow/eco.tcl` (about 14 lines) rather than sharing them.
 
 Closed for the mends after release 1.1: the eleven defects of release 1.1
 in the table above, each RTL mend with a directed test that fails on the
@@ -224,7 +230,7 @@ Open:
   sign-off run of run full15; the whole sign-off run on run full16, with
   that bench, passed bench 18 of 18, coverage and mutants.
 - CI (`.ci/run` in a clean clone) has not run on the commits of runs full15
-  to full17; it passed at commit 33c81a4, whose function step judged the
+  to full18; it passed at commit 33c81a4, whose function step judged the
   RTL before the timer-write mend.
 - Global route times the clock nets on a fitted estimate that reads them
   about 0.6 ns slower than the routed tree, with larger skew between
@@ -315,7 +321,7 @@ the earliest arcs for hold (`nooksack_dll_fast_min.lib`), the SDC of the three m
 and the pin order. The text views are kept under `views/`, each with a header
 naming its generator, and every sign-off run compares them with the ones just
 built (`[[rebuilt]]` in `signoff/nooksack_dll.toml`). The committed views come
-from run full17 (commit 4ed24e8), run full15's are at commit 88cb164, release 1.1's at commit 76dae6b and
+from run full18 (commit b6e2747), run full17's are at commit 4ed24e8, run full15's at commit 88cb164, release 1.1's at commit 76dae6b and
 release 1.0's at commit c3f5f2f. `doc/integration.rst` gives the integration
 notes.
 
@@ -350,7 +356,7 @@ sign-off accepts pending rows only for its own checks that fail, and its
 |---|---|
 | `make ci` | the CI test command: sign-off lock, design, bench, mutants and coverage, the flow through placement, the early sign-off run, the floorplan and scan rules and the four-state reset simulation |
 | `make place` | synthesis, floorplan, scan, grid and placement into `build/nooksack_dll/` |
-| `make finish` | the clock tree, global route, detailed route, the ECO stage, fill and GDS after placement |
+| `make finish` | the clock tree, global route, detailed route, the ECO stage, the antenna ECO stage, fill and GDS after placement |
 | `make eco` | extraction of the routed block, then three rounds of repair on the extracted parasitics with an incremental route (two in `func`, one for hold at the input ports in `shift`; `flow/extract.tcl`, `flow/eco.tcl`) |
 | `make views` | the hand-off views |
 | `make signoff` | the views, the whole `signoff run` and the project's own scripts |
