@@ -128,11 +128,11 @@ signoff-own` the project's own scripts.
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | electrical failed (19 of 28: capacitance at `u_replay1.u_macro/A_DOUT[32]` 125.6 fF and `A_DOUT[29]` 83.87 fF against 64 fF, slow corner); every other check that had ended passed; `faults` and `record` had not ended when these figures were written | full18 sign-off | not signed off |
 | Setup, func, slow corner (1.08 V, 125 C) | 0 ns | slack 63 of 63 passed | full18 sign-off | met (figure not read off) |
-| Setup, func, typical / fast corner | 0 ns | slack 63 of 63 passed | full18 sign-off | slack 63 of 63 passed_STATE |
-| Setup and recovery, shift and capture, slow corner | 0 ns | slack 63 of 63 passed | full18 sign-off | slack 63 of 63 passed_STATE |
-| Hold, func, slow / typical / fast | 0 ns | slack 63 of 63 passed | full18 sign-off | slack 63 of 63 passed_STATE |
-| Hold, shift and capture, slow / typical / fast | 0 ns | slack 63 of 63 passed | full18 sign-off | slack 63 of 63 passed_STATE |
-| Slew, capacitance, fanout | Liberty and SDC limits | 19 of 28; five SRAM output pins over their capacitance limit (worst 125.6 fF against 64) | full18 sign-off | 19 of 28; five SRAM output pins over their capacitance limit (worst 125.6 fF against 64)_STATE |
+| Setup, func, typical / fast corner | 0 ns | slack 63 of 63 passed | full18 sign-off | met (figure not read off) |
+| Setup and recovery, shift and capture, slow corner | 0 ns | slack 63 of 63 passed | full18 sign-off | met (figure not read off) |
+| Hold, func, slow / typical / fast | 0 ns | slack 63 of 63 passed | full18 sign-off | met (figure not read off) |
+| Hold, shift and capture, slow / typical / fast | 0 ns | slack 63 of 63 passed | full18 sign-off | met (figure not read off) |
+| Slew, capacitance, fanout | Liberty and SDC limits | 19 of 28; five SRAM output pins over their capacitance limit (worst 125.6 fF against 64) | full18 sign-off | missed |
 | DRC, LVS, antenna (routed database) | clean | DRC 3 of 3, LVS 12 of 12, antenna 1 of 1 | full18 sign-off | met |
 | Antenna ratios on the GDS, SRAMs' own metal and gates included | no marker over 220 (kit's limit 200; 200 to 220 listed) | three standard-cell gate pairs at 201.1, 201.7 and 203.4 (hold cells of the shift round at the west edge), no marker at an SRAM | full18, own script | met; the three ratios over 200 stand listed |
 | RTL against the final netlist (`rtl`) | proved or random-equal | 7 of 7 in the whole run; 8 of 36,587 compare points on random runs | full18 sign-off | met |
