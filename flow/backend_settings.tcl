@@ -23,6 +23,7 @@ set cts(branch_size)        64
 set cts(cluster_size)       8
 set cts(top_cluster_size)   4
 set cts(large_gate)         32
+set cts(root_distance)      50.0
 set cts(split_gap)          150.0
 set cts(pad_cells)          {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 # Delays at the slow corner with the late derate, driving a tree buffer

@@ -716,6 +716,103 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 step "legalization"
 
+# A clock gate stands at the middle of what it clocks and its root buffer
+# goes to the same spot, so legalization moves one of the two. Where the
+# registers lie on both sides of the spine, that spot is at the spine's
+# edge, and the root buffer can land across the spine: the replay read
+# gate then drove 229 um of wire to its root buffer alone, at 0.54 ns of
+# slew, and its 128 registers set lclk's insertion (run full18). Legalized
+# alone beside the gate, with every other cell held, that root buffer still
+# found its nearest free site 76 um away, since the rows at the spine's edge
+# are full. So each root buffer further than cts(root_distance) from its
+# gate is fixed on the first free spot beside the gate in the gate's row,
+# clear of macros with their halo, blockages and fixed cells, and the
+# cells that it covers are legalized around it.
+proc box_free {x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    if {$x0 < [$core xMin] || $x1 > [$core xMax] || $y0 < [$core yMin] || $y1 > [$core yMax]} {
+        return 0
+    }
+    set halo [dbu $::floorplan(halo)]
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+            return 0
+        }
+    }
+    foreach inst [$block getInsts] {
+        set margin [expr {[[$inst getMaster] isBlock] ? $halo : 0}]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER} && $margin == 0} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] - $margin < $x1 && $x0 < [$box xMax] + $margin &&
+            [$box yMin] - $margin < $y1 && $y0 < [$box yMax] + $margin} {
+            return 0
+        }
+    }
+    return 1
+}
+set tree_names [dict create]
+foreach inst $tree_cells {
+    dict set tree_names [$inst getName] 1
+}
+set far_roots {}
+foreach clock $domains {
+    foreach gate $gates($clock) {
+        foreach iterm [[net_of $gate GCLK] getITerms] {
+            set root [$iterm getInst]
+            if {![$iterm isInputSignal] || ![dict exists $tree_names [$root getName]]} {
+                continue
+            }
+            lassign [$gate getLocation] gate_x gate_y
+            lassign [$root getLocation] root_x root_y
+            set far [um [expr {abs($gate_x - $root_x) + abs($gate_y - $root_y)}]]
+            if {$far > $cts(root_distance)} {
+                lappend far_roots [list $root $gate $far]
+            }
+        }
+    }
+}
+set site [dbu $common(site_width)]
+set core_x0 [[$block getCoreArea] xMin]
+foreach entry $far_roots {
+    lassign $entry root gate
+    set box [$gate getBBox]
+    set width [[$root getMaster] getWidth]
+    set height [[$root getMaster] getHeight]
+    set y [$box yMin]
+    set placed 0
+    for {set step 2} {$step <= 40 && !$placed} {incr step 2} {
+        foreach x [list [expr {[$box xMax] + $step * $site}] [expr {[$box xMin] - $width - $step * $site}]] {
+            set x [expr {$core_x0 + (($x - $core_x0) / $site) * $site}]
+            if {[box_free [expr {$x - $site}] $y [expr {$x + $width + $site}] [expr {$y + $height}]]} {
+                $root setOrient [$gate getOrient]
+                $root setLocation $x $y
+                $root setPlacementStatus FIRM
+                set placed 1
+                break
+            }
+        }
+    }
+    if {!$placed} {
+        error "cts: no free spot beside [$gate getName] for its root buffer [$root getName]"
+    }
+}
+if {[llength $far_roots] > 0} {
+    detailed_placement
+}
+foreach entry $far_roots {
+    lassign $entry root gate far
+    lassign [$gate getLocation] gate_x gate_y
+    lassign [$root getLocation] root_x root_y
+    puts [format "root buffer %s moved to its gate %s: %.1f -> %.1f um" [$root getName] [$gate getName] \
+        $far [um [expr {abs($gate_x - $root_x) + abs($gate_y - $root_y)}]]]
+}
+puts "root buffers moved to their gates: [llength $far_roots]"
+step "root buffers"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max > /dev/null

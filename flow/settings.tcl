@@ -6,7 +6,7 @@
 # Common
 # ---------------------------------------------------------------
 set common(design)             nooksack_dll
-set common(threads)            8
+set common(threads)            12
 set common(build)              build/nooksack_dll
 set common(stdcell_dir)        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 set common(sram_dir)           $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
