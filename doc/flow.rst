@@ -810,6 +810,21 @@ before the branches are balanced, because legalization moves some of them
 far. Run full4 traced 85 lclk and 60 cclk gates and built 1,813 tree
 buffers.
 
+A clock gate and its root buffer start on the same spot, so legalization
+moves one of them. The clock gate, ``sg13g2_slgcp_1``, has no larger size,
+and driving a long wire it slews slowly: where a gate's registers lie on
+both sides of the spine, its spot is at the spine's edge, whose rows are
+full, and its root buffer landed 229 um away across the spine, where gate
+and root buffer took 0.89 ns (run full18). Legalized alone with every other
+cell held, it still found its nearest free site 76 um away. After the first
+legalization, each root buffer more than 50 um from its gate is therefore
+fixed on the first free spot beside the gate in the gate's row, clear of the
+macros with their halo, blockages and fixed cells, and the cells that it
+covers are legalized around it. On run full18's placement this took the
+replay read gate's root buffer from 228.6 to 13.0 um and two others from
+about 51 to 10 um, and the balance target from the muxes fell from 1.677 to
+1.528 ns, with 355 delay cells instead of 456.
+
 7.4 Insertion target and padding
 --------------------------------
 
@@ -1007,47 +1022,47 @@ with a pin over its slew or capacitance limit, one drive step a round for at
 most four rounds. The extracted wire of a net stays valid while only its
 driver changes, so each round is judged on extracted parasitics. Design
 repair is not used here, because it judges each net on its own wire estimate
-again.
+again. A driving pin without a stronger twin, an SRAM output or a delay
+cell, gets an ``sg13g2_buf_8`` that drives the net's loads, so that the
+pin itself drives only a short wire. The buffer is fixed on the nearest
+spot of a row to the pin that no macro with its halo, blockage, fixed cell
+or other such buffer covers, and the locked cells under it are legalized
+aside and their nets routed again. Placed at the macro's origin, such
+buffers had been legalized up to 258 um from an SRAM output pin, which then
+drove 125.6 fF against its 64 fF limit (run full18); placed at the pin and
+legalized alone with the other cells locked, they still took the nearest
+gap of their width, 92 to 136 um away, while a fixed spot lies 2 to 18 um
+from the pin (trials on run full18's route). A pin is buffered once a
+round. In a later round a pin that already drives an ECO buffer alone is
+not buffered again; that buffer goes back to the pin if it stands more than
+30 um away.
 
 Each ``func`` round first checks the insertion delay of the register trees
 on the extracted parasitics at the slow corner with the late derate. The
 clock stage pads early branches with delay cells planned from placement
 estimates, but routed, the root nets of the register trees detour around
-the SRAMs, and in run full13 the padded branches became the late ones, up to
-2.834 ns against the specification's 2.7 ns. A delay cell whose latest
-sink lies over 2.62 ns is swapped one step at a time for the next faster
-cell that is no wider (``sg13g2_dlygate4sd3_1``, ``sd2_1``, ``sd1_1``, then
-``sg13g2_buf_4``) until that sink is at 2.62 ns. A pad that is already a
-``sg13g2_buf_2``, the clock stage's fastest pad, and still has a sink over
-2.62 ns is taken out: its loads move to its input net, which is routed
-again. The margin of 0.08 ns covers ``tclk``, which this mode does not time
-and which reaches the same sinks through the clock muxes up to 0.06 ns
-after ``lclk``, and the new route of the changed nets. In run full14 the
-first round, then at a limit of 2.65 ns, swapped 37 cells and insertion
-fell to 2.663 ns (lclk) and 2.672 ns (tclk). In run full17, at the same
-limit, the fetch data branch of the transmit path kept its ``sg13g2_buf_2``
-pad and ended at 2.761 ns (lclk) and 2.820 ns (tclk), and the lower limit
-and the removal of such pads came from that run. In run full18 the first
-round swapped 73 cells and took out 21 pads and the second round one more,
-and insertion still ended at 2.822 ns (lclk) and 2.851 ns (tclk), on the
-replay read-data branch, which has no pad: its clock gate drives a root
-buffer 240 um away alone (``runs/full18.rst``, section 3). The session's
-own reading of a branch whose pad was taken out has no wire to the moved
-pins and is low until the next extraction. The SRAM clock delay cells,
-which set the SRAMs' lead, are left alone.
+the SRAMs, and padded branches become the late ones. A delay cell whose
+latest sink lies over its clock's limit is swapped one step at a time for
+the next faster cell that is no wider (``sg13g2_dlygate4sd3_1``, ``sd2_1``,
+``sd1_1``, then ``sg13g2_buf_4``) until that sink is at the limit. A pad
+that is already a ``sg13g2_buf_2``, the clock stage's fastest pad, and
+still has a sink over the limit is taken out: its loads move to its input
+net, which is routed again. The limits are 2.58 ns on ``lclk`` and 2.62 ns
+on ``cclk`` and ``sclk``, under the specification's 2.7 ns by what the
+round does not see: ``tclk`` reaches the same sinks through the clock muxes
+up to 0.06 ns after the functional clock, the changed nets are routed
+after the reading, and a branch whose pad was taken out has no wire to the
+moved pins until the next extraction. An ``lclk`` branch read under
+2.62 ns left the stage at 2.672 ns on ``lclk`` and 2.702 ns on ``tclk``
+(run full19); a limit of 2.58 ns on every clock met the target but took
+0.27 ns of setup from the register interface on ``cclk`` (run full20). The
+SRAM clock delay cells, which set the SRAMs' lead, are left alone.
 
 After the pads, a root buffer of a gated register tree that stands more
-than 100 um from its clock gate, and whose latest sink lies over the same
-limit, is moved beside the gate and legalized there, and its nets are
-routed again. The clock gate, ``sg13g2_slgcp_1``, has no larger size, and
-driving a long wire it slews slowly: in run full18 the replay read gate
-drove its root buffer 240 um away, and gate and root buffer took 0.89 ns.
-On run full18's route (run full19, ``runs/full19.rst``) the move took lclk
-from 2.822 to 2.672 ns and tclk from 2.851 to 2.702 ns, 2 ps over the
-target on the fetch data flops; with both limits at 2.58 ns (run full20)
-every clock met the target, but setup on the flow's extraction fell to
--0.274 ns at the AHB read registers on cclk, whose branches lost more pads
-at that limit. The sign-off has not been run on either layout.
+than 100 um from its clock gate, and whose latest sink lies over the
+``lclk`` limit, is fixed on the nearest free spot to the gate's output pin
+in the same way, and its nets are routed again. The clock stage already fixes each root buffer beside its
+gate (section 7.3); this step catches one that a later legalization moved.
 
 Global route repairs hold on its own estimate of the clock nets, which
 reads them about 0.6 ns slower than the routed tree, with up to 0.3 ns more

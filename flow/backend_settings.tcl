@@ -71,6 +71,8 @@ set eco(via_resistance)     {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 T
 set eco(cap_scale,slow)     1.12
 set eco(cap_scale,fast)     0.88
 set eco(hold_margin)        0.03
+set eco(buffer_distance)    30.0
+set eco(clock_limits)       {lclk 2.58 cclk 2.62 sclk 2.62}
 
 # ---------------------------------------------------------------
 # Finishing

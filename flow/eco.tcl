@@ -81,12 +81,12 @@ proc violating_pins {} {
     return [lsort -unique $pins]
 }
 
-# The driver of the net, with the net's extracted wire kept
+# The pin that drives the net, with the net's extracted wire kept
 proc driver_of {pin_name} {
     set net [get_nets -of_objects [get_pins $pin_name]]
     foreach pin [get_pins -of_objects $net] {
         if {[get_property $pin direction] eq "output"} {
-            return [get_cells -of_objects $pin]
+            return $pin
         }
     }
     error "eco: no driver on the net of $pin_name"
@@ -160,7 +160,7 @@ proc latest {pins} {
     }
     return $worst
 }
-proc trim_clock_pads {limit} {
+proc trim_clock_pads {limits} {
     set faster {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
     set swapped 0
     set removed 0
@@ -174,6 +174,7 @@ proc trim_clock_pads {limit} {
     }
     foreach inst $pads {
         set name [$inst getName]
+        set limit [dict get $limits [string range $name 0 3]]
         set sinks [clock_sinks $inst]
         set before [latest $sinks]
         if {$before <= $limit} {
@@ -231,19 +232,18 @@ proc trim_clock_pads {limit} {
             incr late
         }
     }
-    puts "eco: $swapped clock delay cells made faster, $removed removed, $late still with a sink over [format %.3f $limit] ns"
+    puts "eco: $swapped clock delay cells made faster, $removed removed, $late still with a sink over its limit ($limits ns)"
     return $rerouted
 }
 
 # Root buffers of gated register trees that stand far from their clock
 # gate. The gate (sg13g2_slgcp_1, the only size) then drives the wire up to
-# its root buffer alone: in run full18 the replay read gate drove 240 um to
-# its root buffer, its output slewed at 0.54 ns and the gate and root took
-# 0.89 ns together, and its 128 registers were the latest lclk sinks
-# (2.822 ns). A root buffer more than the given distance from its gate,
-# whose latest sink lies over the limit, is moved beside the gate; the
-# legalization below puts it on the nearest free site and its nets are
-# routed again. Returns the moved buffers.
+# its root buffer alone and slews slowly. The clock stage fixes each root
+# buffer beside its gate; this catches one that a later legalization moved.
+# A root buffer more than the given distance from its gate, whose latest
+# sink lies over the limit, is fixed on the nearest free spot to the gate's
+# output pin like a buffer at a pin (below), and its nets are routed again.
+# Returns pairs of the moved buffer and the gate's output pin location.
 proc move_gate_roots {limit distance} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
@@ -276,8 +276,8 @@ proc move_gate_roots {limit distance} {
         # The clock stage's cells are FIRM; the caller makes it FIRM again
         # after legalization
         $buffer setPlacementStatus PLACED
-        $buffer setLocation [expr {$gate_x + [[$inst getMaster] getWidth]}] $gate_y
-        lappend moved $buffer
+        lassign [[$inst findITerm GCLK] getAvgXY] found pin_x pin_y
+        lappend moved [list $buffer $pin_x $pin_y]
         puts [format "eco: moves clock buffer %s %.1f um to its gate %s (latest sink %.3f ns)" \
             [$buffer getName] $far [$inst getName] $worst]
     }
@@ -422,17 +422,25 @@ proc bypass_hold_cells {margin} {
 
 global_route -start_incremental
 
-# First, so that the repairs below see the tree as it will be. The limit
-# lies 0.08 ns under the target: tclk, which this mode does not time,
-# reaches the same sinks through the clock muxes up to 0.06 ns after lclk
-# (0.059 ns at the transmit path's fetch data flops in run full17), and the
-# changed cells' nets are routed again.
+# First, so that the repairs below see the tree as it will be. The limits
+# lie under the 2.7 ns target by what this session does not see: tclk,
+# which this mode does not time, reaches the same sinks through the clock
+# muxes up to 0.06 ns after lclk (0.059 ns at the transmit path's fetch
+# data flops in run full17), and the changed cells' nets are routed again
+# after this reading. lclk's limit is lower by 0.04 ns, since a branch
+# that this session read under 2.62 ns left the stage at 2.672 ns on lclk
+# and 2.702 ns on tclk (run full19); cclk and sclk keep 2.62 ns, since
+# trimming their pads to 2.58 ns took 0.27 ns of setup from the register
+# interface (run full20).
 set clock_nets {}
 set moved_cells [dict create]
+set pin_buffers [dict create]
 if {$eco_mode eq "func"} {
-    set clock_nets [trim_clock_pads 2.62]
-    foreach buffer [move_gate_roots 2.62 100.0] {
+    set clock_nets [trim_clock_pads $eco(clock_limits)]
+    foreach entry [move_gate_roots [dict get $eco(clock_limits) lclk] 100.0] {
+        lassign $entry buffer pin_x pin_y
         dict set moved_cells [$buffer getName] 1
+        dict set pin_buffers [$buffer getName] [list $pin_x $pin_y]
     }
 }
 
@@ -459,32 +467,61 @@ for {set round 1} {$round <= $sizing_rounds} {incr round} {
     }
     set unfixed {}
     dict for {name driver} $drivers {
-        set master_name [get_property $driver ref_name]
+        set cell [get_cells -of_objects $driver]
+        set cell_name [get_full_name $cell]
+        set master_name [get_property $cell ref_name]
         set bigger [stronger $master_name]
         if {$bigger ne "" && $bigger ni $synth(dont_use)} {
-            puts "eco: round $round sizes $name from $master_name to $bigger"
-            replace_cell $name $bigger
+            puts "eco: round $round sizes $cell_name from $master_name to $bigger"
+            replace_cell $cell_name $bigger
             continue
         }
 
-        # A driver without a stronger twin gets a buffer beside it, which
-        # drives the net's loads
-        set net [get_nets -of_objects [lindex [get_pins -of_objects $driver -filter "direction == output"] 0]]
-        set location [[sta::sta_to_db_inst $driver] getLocation]
-        set x [expr {[lindex $location 0] / 1000.0}]
-        set y [expr {[lindex $location 1] / 1000.0}]
+        # A driver without a stronger twin, an SRAM output among them, gets
+        # a buffer at its pin, which drives the net's loads. The pin's
+        # location, not the cell's: at an SRAM's origin, legalization put
+        # such buffers up to 258 um from the output pin, whose wire then
+        # stayed long (run full18, 125.6 fF at an output limited to 64 fF).
         # The extracted wire stays on the driver's side of the new buffer in
-        # this session, so a driver is buffered once and judged again only
-        # by the extraction after the route
+        # this session, so a pin is buffered once a session and judged again
+        # only by the extraction after the route.
         if {[dict exists $buffered $name]} {
             lappend unfixed $name
             continue
         }
         dict set buffered $name 1
-        puts "eco: round $round buffers the net of $name ($master_name) with $eco_buffer"
+        set iterm [sta::sta_to_db_pin $driver]
+        if {$iterm eq "NULL"} {
+            error "eco: $name is not an instance pin"
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {!$found} {
+            error "eco: $name has no shape to place a buffer at"
+        }
+        set net [$iterm getNet]
+        # A pin that an earlier round buffered drives that buffer alone.
+        # It is not buffered again: the buffer goes back to the pin.
+        set loads [lmap load [$net getITerms] {expr {[$load getInst] eq [$iterm getInst] ? [continue] : [$load getInst]}}]
+        if {[llength $loads] == 1 && [regexp {^eco\d*_buffer_\d+$} [[lindex $loads 0] getName]]} {
+            set buffer [lindex $loads 0]
+            lassign [$buffer getLocation] buffer_x buffer_y
+            set far [expr {(abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y)) / double([$block getDbUnitsPerMicron])}]
+            if {$far > $eco(buffer_distance)} {
+                puts [format "eco: round %d moves buffer %s %.1f um back to %s" $round [$buffer getName] $far $name]
+                $buffer setPlacementStatus PLACED
+                dict set moved_cells [$buffer getName] 1
+                dict set pin_buffers [$buffer getName] [list $pin_x $pin_y]
+            } else {
+                lappend unfixed $name
+            }
+            continue
+        }
+        puts "eco: round $round buffers the net of $name ($master_name) with $eco_buffer at its pin"
         set index [dict size $buffered]
-        insert_buffer -buffer_cell $eco_buffer -net [get_full_name $net] -location [list $x $y] \
-            -buffer_name ${round_to}_buffer_$index -net_name ${round_to}_net_$index
+        set made [insert_buffer -buffer_cell $eco_buffer -net [$net getName] \
+            -location [list [expr {$pin_x / double([$block getDbUnitsPerMicron])}] [expr {$pin_y / double([$block getDbUnitsPerMicron])}]] \
+            -buffer_name ${round_to}_buffer_$index -net_name ${round_to}_net_$index]
+        dict set pin_buffers [get_full_name $made] [list $pin_x $pin_y]
     }
     if {[llength $unfixed] == [dict size $drivers]} {
         break
@@ -545,6 +582,105 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+
+# Buffers at pins. Legalized alone with every other cell locked, a buffer
+# takes the nearest gap of its width, and beside the SRAMs' output pins and
+# in the logic bands that was 92 to 136 um from its pin (a trial on run
+# full18's route). Each one is therefore fixed on the nearest spot of a row
+# that no macro with its halo, blockage, fixed cell or other such buffer
+# covers, and the locked cells under it join the changed cells, so that
+# legalization moves them aside and their nets are routed again.
+proc spot_obstacles {x y reach} {
+    set block [ord::get_db_block]
+    set halo [expr {round($::floorplan(halo) * [$block getDbUnitsPerMicron])}]
+    set boxes {}
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [$box xMax] >= $x - $reach && [$box xMin] <= $x + $reach &&
+            [$box yMax] >= $y - $reach && [$box yMin] <= $y + $reach} {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] < $x - $reach - $halo || [$box xMin] > $x + $reach + $halo ||
+            [$box yMax] < $y - $reach - $halo || [$box yMin] > $y + $reach + $halo} {
+            continue
+        }
+        if {[[$inst getMaster] isBlock]} {
+            lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        } elseif {[$inst getPlacementStatus] in {FIRM COVER} || [dict exists $::spotted [$inst getName]]} {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+proc spot_at_pin {inst x y} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set reach [expr {round(60.0 * $units)}]
+    set width [[$inst getMaster] getWidth]
+    set boxes [spot_obstacles $x $y $reach]
+    set candidates {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set row_y [$row_box yMin]
+        if {abs($row_y - $y) > $reach} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        set first [expr {[$row_box xMin] + (max(0, $x - $reach - [$row_box xMin]) / $site) * $site}]
+        for {set cx $first} {$cx <= min($x + $reach, [$row_box xMax] - $width)} {incr cx $site} {
+            lappend candidates [list [expr {abs($cx + $width / 2 - $x) + abs($row_y - $y)}] $cx $row_y [$row getOrient] $site]
+        }
+    }
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate distance cx cy orient site
+        set x0 [expr {$cx - $site}]
+        set x1 [expr {$cx + $width + $site}]
+        set y1 [expr {$cy + [[$inst getMaster] getHeight]}]
+        set free 1
+        foreach box $boxes {
+            lassign $box bx0 by0 bx1 by1
+            if {$bx0 < $x1 && $x0 < $bx1 && $by0 < $y1 && $cy < $by1} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            $inst setOrient $orient
+            $inst setLocation $cx $cy
+            $inst setPlacementStatus FIRM
+            dict set ::spotted [$inst getName] 1
+            return [expr {$distance / double($units)}]
+        }
+    }
+    error "eco: no free spot within 60 um of the pin of [$inst getName]"
+}
+set spotted [dict create]
+set aside 0
+dict for {name point} $pin_buffers {
+    set inst [$block findInst $name]
+    lassign $point pin_x pin_y
+    set distance [spot_at_pin $inst $pin_x $pin_y]
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+        if {[$other getPlacementStatus] ne "LOCKED"} {
+            continue
+        }
+        set other_box [$other getBBox]
+        if {[$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax] &&
+            [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+            $other setPlacementStatus PLACED
+            lappend changed $other
+            incr aside
+        }
+    }
+    puts [format "eco: fixes buffer %s %.1f um from its pin" $name $distance]
+}
+puts "eco: [dict size $pin_buffers] buffers fixed at their pins, $aside cells moved aside"
+
 set removed 0
 dict for {name master} $masters {
     if {[$block findInst $name] eq "NULL"} {
@@ -570,6 +706,11 @@ if {[llength $changed] > 0 || $removed > 0 || [llength $bypass_nets] > 0 || [lle
     }
     foreach name [dict keys $moved_cells] {
         [$block findInst $name] setPlacementStatus FIRM
+    }
+    foreach name [dict keys $spotted] {
+        if {![dict exists $moved_cells $name]} {
+            [$block findInst $name] setPlacementStatus PLACED
+        }
     }
     check_placement -verbose
 
