@@ -1023,16 +1023,17 @@ most four rounds. The extracted wire of a net stays valid while only its
 driver changes, so each round is judged on extracted parasitics. Design
 repair is not used here, because it judges each net on its own wire estimate
 again. A driving pin without a stronger twin, an SRAM output or a delay
-cell, gets an ``sg13g2_buf_8`` that drives the net's loads, so that the
-pin itself drives only a short wire. The buffer is fixed on the nearest
-spot of a row to the pin that no macro with its halo, blockage, fixed cell
-or other such buffer covers, and the locked cells under it are legalized
-aside and their nets routed again. Placed at the macro's origin, such
-buffers had been legalized up to 258 um from an SRAM output pin, which then
-drove 125.6 fF against its 64 fF limit (run full18); placed at the pin and
-legalized alone with the other cells locked, they still took the nearest
-gap of their width, 92 to 136 um away, while a fixed spot lies 2 to 18 um
-from the pin (trials on run full18's route). A pin is buffered once a
+cell, gets an ``sg13g2_buf_8`` inserted at the pin's own location, which
+then drives the net's loads, so that the pin itself drives only the wire up
+to the buffer. Legalization, with every other cell locked, puts the buffer
+on the nearest gap of its width: beside the SRAMs' output pins and in the
+logic bands that was 92 to 136 um from the pin in a trial on run full18's
+route, where buffers inserted at the macro's origin had stood up to 258 um
+from an SRAM output pin that then drove 125.6 fF against its 64 fF limit.
+Fixing the buffer on a spot beside the pin and moving the cells under it
+aside was tried as well; the legalizer then moved those cells, placement
+and hold buffers among them, up to 127 um, so it was not kept. The stage
+prints each such buffer's distance from its pin. A pin is buffered once a
 round. In a later round a pin that already drives an ECO buffer alone is
 not buffered again; that buffer goes back to the pin if it stands more than
 30 um away.
@@ -1060,8 +1061,8 @@ SRAM clock delay cells, which set the SRAMs' lead, are left alone.
 
 After the pads, a root buffer of a gated register tree that stands more
 than 100 um from its clock gate, and whose latest sink lies over the
-``lclk`` limit, is fixed on the nearest free spot to the gate's output pin
-in the same way, and its nets are routed again. The clock stage already fixes each root buffer beside its
+``lclk`` limit, is moved to the gate's output pin and legalized there, and
+its nets are routed again. The clock stage already fixes each root buffer beside its
 gate (section 7.3); this step catches one that a later legalization moved.
 
 Global route repairs hold on its own estimate of the clock nets, which

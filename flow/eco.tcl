@@ -241,8 +241,8 @@ proc trim_clock_pads {limits} {
 # its root buffer alone and slews slowly. The clock stage fixes each root
 # buffer beside its gate; this catches one that a later legalization moved.
 # A root buffer more than the given distance from its gate, whose latest
-# sink lies over the limit, is fixed on the nearest free spot to the gate's
-# output pin like a buffer at a pin (below), and its nets are routed again.
+# sink lies over the limit, is moved to the gate's output pin, legalization
+# puts it on the nearest free site, and its nets are routed again.
 # Returns pairs of the moved buffer and the gate's output pin location.
 proc move_gate_roots {limit distance} {
     set block [ord::get_db_block]
@@ -439,6 +439,7 @@ if {$eco_mode eq "func"} {
     set clock_nets [trim_clock_pads $eco(clock_limits)]
     foreach entry [move_gate_roots [dict get $eco(clock_limits) lclk] 100.0] {
         lassign $entry buffer pin_x pin_y
+        $buffer setLocation $pin_x $pin_y
         dict set moved_cells [$buffer getName] 1
         dict set pin_buffers [$buffer getName] [list $pin_x $pin_y]
     }
@@ -510,6 +511,7 @@ for {set round 1} {$round <= $sizing_rounds} {incr round} {
                 puts [format "eco: round %d moves buffer %s %.1f um back to %s" $round [$buffer getName] $far $name]
                 $buffer setPlacementStatus PLACED
                 dict set moved_cells [$buffer getName] 1
+                $buffer setLocation $pin_x $pin_y
                 dict set pin_buffers [$buffer getName] [list $pin_x $pin_y]
             } else {
                 lappend unfixed $name
@@ -583,104 +585,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Buffers at pins. Legalized alone with every other cell locked, a buffer
-# takes the nearest gap of its width, and beside the SRAMs' output pins and
-# in the logic bands that was 92 to 136 um from its pin (a trial on run
-# full18's route). Each one is therefore fixed on the nearest spot of a row
-# that no macro with its halo, blockage, fixed cell or other such buffer
-# covers, and the locked cells under it join the changed cells, so that
-# legalization moves them aside and their nets are routed again.
-proc spot_obstacles {x y reach} {
-    set block [ord::get_db_block]
-    set halo [expr {round($::floorplan(halo) * [$block getDbUnitsPerMicron])}]
-    set boxes {}
-    foreach blockage [$block getBlockages] {
-        set box [$blockage getBBox]
-        if {![$blockage isSoft] && [$box xMax] >= $x - $reach && [$box xMin] <= $x + $reach &&
-            [$box yMax] >= $y - $reach && [$box yMin] <= $y + $reach} {
-            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        if {[$box xMax] < $x - $reach - $halo || [$box xMin] > $x + $reach + $halo ||
-            [$box yMax] < $y - $reach - $halo || [$box yMin] > $y + $reach + $halo} {
-            continue
-        }
-        if {[[$inst getMaster] isBlock]} {
-            lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-                                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-        } elseif {[$inst getPlacementStatus] in {FIRM COVER} || [dict exists $::spotted [$inst getName]]} {
-            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    return $boxes
-}
-proc spot_at_pin {inst x y} {
-    set block [ord::get_db_block]
-    set units [$block getDbUnitsPerMicron]
-    set reach [expr {round(60.0 * $units)}]
-    set width [[$inst getMaster] getWidth]
-    set boxes [spot_obstacles $x $y $reach]
-    set candidates {}
-    foreach row [$block getRows] {
-        set row_box [$row getBBox]
-        set row_y [$row_box yMin]
-        if {abs($row_y - $y) > $reach} {
-            continue
-        }
-        set site [[$row getSite] getWidth]
-        set first [expr {[$row_box xMin] + (max(0, $x - $reach - [$row_box xMin]) / $site) * $site}]
-        for {set cx $first} {$cx <= min($x + $reach, [$row_box xMax] - $width)} {incr cx $site} {
-            lappend candidates [list [expr {abs($cx + $width / 2 - $x) + abs($row_y - $y)}] $cx $row_y [$row getOrient] $site]
-        }
-    }
-    foreach candidate [lsort -integer -index 0 $candidates] {
-        lassign $candidate distance cx cy orient site
-        set x0 [expr {$cx - $site}]
-        set x1 [expr {$cx + $width + $site}]
-        set y1 [expr {$cy + [[$inst getMaster] getHeight]}]
-        set free 1
-        foreach box $boxes {
-            lassign $box bx0 by0 bx1 by1
-            if {$bx0 < $x1 && $x0 < $bx1 && $by0 < $y1 && $cy < $by1} {
-                set free 0
-                break
-            }
-        }
-        if {$free} {
-            $inst setOrient $orient
-            $inst setLocation $cx $cy
-            $inst setPlacementStatus FIRM
-            dict set ::spotted [$inst getName] 1
-            return [expr {$distance / double($units)}]
-        }
-    }
-    error "eco: no free spot within 60 um of the pin of [$inst getName]"
-}
-set spotted [dict create]
-set aside 0
-dict for {name point} $pin_buffers {
-    set inst [$block findInst $name]
-    lassign $point pin_x pin_y
-    set distance [spot_at_pin $inst $pin_x $pin_y]
-    set box [$inst getBBox]
-    foreach other [$block getInsts] {
-        if {[$other getPlacementStatus] ne "LOCKED"} {
-            continue
-        }
-        set other_box [$other getBBox]
-        if {[$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax] &&
-            [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
-            $other setPlacementStatus PLACED
-            lappend changed $other
-            incr aside
-        }
-    }
-    puts [format "eco: fixes buffer %s %.1f um from its pin" $name $distance]
-}
-puts "eco: [dict size $pin_buffers] buffers fixed at their pins, $aside cells moved aside"
-
 set removed 0
 dict for {name master} $masters {
     if {[$block findInst $name] eq "NULL"} {
@@ -707,11 +611,16 @@ if {[llength $changed] > 0 || $removed > 0 || [llength $bypass_nets] > 0 || [lle
     foreach name [dict keys $moved_cells] {
         [$block findInst $name] setPlacementStatus FIRM
     }
-    foreach name [dict keys $spotted] {
-        if {![dict exists $moved_cells $name]} {
-            [$block findInst $name] setPlacementStatus PLACED
-        }
+    # How far legalization put each buffer from its pin
+    set farthest 0.0
+    dict for {name point} $pin_buffers {
+        lassign $point pin_x pin_y
+        lassign [[$block findInst $name] getLocation] x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double([$block getDbUnitsPerMicron])}]
+        set farthest [expr {max($farthest, $distance)}]
+        puts [format "eco: buffer %s stands %.1f um from its pin" $name $distance]
     }
+    puts [format "eco: %d buffers at pins, %.1f um from the pin at most" [dict size $pin_buffers] $farthest]
     check_placement -verbose
 
     # Nets of the changed cells lose their wires and are routed again
