@@ -130,12 +130,28 @@ if {[llength $changed] > 0} {
             $inst setPlacementStatus LOCKED
         }
     }
+    # A sized cell may be locked or fixed (an ECO round without changes
+    # leaves every cell locked), and the legalizer leaves such a cell where
+    # it is even when its wider master overhangs the row (run full21:
+    # output32281 at the east edge, DPL-0033). It is legalized like the
+    # others, and a FIRM one is fixed again after.
+    set fixed {}
+    foreach inst $changed {
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            lappend fixed [list $inst FIRM]
+        }
+        $inst setPlacementStatus PLACED
+    }
     set_placement_padding -global -left 0 -right 0
     detailed_placement
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
         }
+    }
+    foreach entry $fixed {
+        lassign $entry inst status
+        $inst setPlacementStatus $status
     }
     check_placement -verbose
     set nets [dict create]
