@@ -1131,7 +1131,11 @@ the gate area, the stage replaces each such cell with the smallest
 stronger cell of the same function whose input gate area brings the pin's
 worst ratio 10% under its limit (``sg13g2_buf_2`` to ``sg13g2_buf_8``
 there), legalizes it with every other cell locked, and routes its nets
-again. It reads the pins from ``check_antennas``' report and stops on a
+again. The sized cell is legalized whatever its status, since an ECO round
+without a change leaves every cell locked and the legalizer keeps a locked
+cell where it stands even when its wider master overhangs the row; a FIRM
+cell is fixed again after. In run full21 the stage sized the same buffer
+and left no antenna violation. It reads the pins from ``check_antennas``' report and stops on a
 line that it does not know, or where the report and the command's count
 of violating nets disagree, and writes ``reports/antenna_eco_summary.txt``.
 

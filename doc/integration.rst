@@ -13,13 +13,13 @@ kept under ``views/``, and every sign-off run compares them with the ones just
 built.
 
 Every figure below names the run that measured it. The committed views come
-from run full18 (``runs/full18.rst``), the layout of the RTL mends after
+from run full21 (``runs/full21.rst``), the layout of the RTL mends after
 release 1.1 with an antenna diode at every SRAM input other than the clock
 pins and at every gate that an SRAM output drives, whose LEF abstract and
 pin list are identical to those of run full11, the layout of release 1.1
-(``runs/full11.rst``). Section 3.2 was measured on run full18. The other
+(``runs/full11.rst``). Section 3.2 was measured on run full21. The other
 figures come from run full11 and were not measured again on runs full15 to
-full18.
+full21.
 
 1. Outline and pins
 ===================
@@ -195,27 +195,26 @@ taken from late arrivals alone because every path check removes the derate
 of the shared part of the tree (clock reconvergence pessimism removal), so
 a late arrival against an early one would count that derate as skew.
 
-The table below was measured this way on run full18. lclk and tclk miss
-the specification's 2.7 ns of insertion at the slow corner (2.822 and
-2.851 ns, at the flops of ``u_replay_buffer.replay_tlp_data``), cclk and
-sclk meet it, and every clock meets its skew limit (0.6 ns on the
-functional clocks, 0.8 ns on ``tclk``). The figures follow, in ns.
+The table below was measured this way on run full21. Every clock meets
+the specification's 2.7 ns of insertion at the slow corner (2.606 ns at
+most, on ``tclk``) and its skew limit (0.6 ns on the functional clocks,
+0.8 ns on ``tclk``). The figures follow, in ns.
 
 ======================  =======  =====  =========  =====  =====  =========  =====  =========
 Mode                    Corner   Clock  Registers  SRAMs  Mean   Insertion  Skew   SRAM lead
 ======================  =======  =====  =========  =====  =====  =========  =====  =========
-``func``                slow     lclk   7,839      7      2.526  2.822      0.531  0.114
-``func``                slow     cclk   2,889      4      2.555  2.618      0.382  0.157
-``func``                slow     sclk   546        0      2.471  2.614      0.311  none
-``func``                typical  lclk   7,839      7      1.640  1.801      0.311  0.062
-``func``                typical  cclk   2,889      4      1.662  1.736      0.293  0.084
-``func``                typical  sclk   546        0      1.564  1.652      0.184  none
-``func``                fast     lclk   7,839      7      1.131  1.219      0.185  0.030
-``func``                fast     cclk   2,889      4      1.148  1.224      0.234  0.043
-``func``                fast     sclk   546        0      1.052  1.106      0.114  none
-``shift``, ``capture``  slow     tclk   11,274     11     2.543  2.851      0.640  0.126
-``shift``, ``capture``  typical  tclk   11,274     11     1.641  1.813      0.397  0.066
-``shift``, ``capture``  fast     tclk   11,274     11     1.125  1.221      0.256  0.031
+``func``                slow     lclk   7,839      7      2.404  2.576      0.480  0.202
+``func``                slow     cclk   2,889      4      2.467  2.595      0.428  0.289
+``func``                slow     sclk   546        0      2.303  2.381      0.171  none
+``func``                typical  lclk   7,839      7      1.556  1.685      0.325  0.119
+``func``                typical  cclk   2,889      4      1.603  1.694      0.289  0.174
+``func``                typical  sclk   546        0      1.467  1.510      0.094  none
+``func``                fast     lclk   7,839      7      1.071  1.172      0.231  0.070
+``func``                fast     cclk   2,889      4      1.105  1.191      0.219  0.106
+``func``                fast     sclk   546        0      0.995  1.021      0.057  none
+``shift``, ``capture``  slow     tclk   11,274     11     2.427  2.606      0.480  0.227
+``shift``, ``capture``  typical  tclk   11,274     11     1.561  1.695      0.329  0.134
+``shift``, ``capture``  fast     tclk   11,274     11     1.065  1.170      0.237  0.079
 ======================  =======  =====  =========  =====  =====  =========  =====  =========
 
 Release 1.1's layout (run full11) missed the insertion target: its sign-off
