@@ -164,4 +164,55 @@ passed 5 of 5.
 6. Sign-off
 ===========
 
-To be written when the run ends.
+The first whole run, ``make signoff-tool SIGNOFF_FLAGS=--record
+SIGNOFF_CORES=11`` at commit 73586fc, still had the pending rows of run
+full18's misses. In 5,826 s every check that ended passed but
+``electrical``, which failed on its pending row alone (28 of 29 items:
+"nothing fails under the pending row nooksack_dll:electrical: remove the
+row")::
+
+    PASS  antenna      1 of 1 items passed, 82 s
+    PASS  placement    3 of 3 items passed, 2346 s
+    PASS  equiv        6 of 6 items passed, 2395 s
+    PASS  crossings    23 of 23 items passed, 2406 s
+    PASS  bench        18 of 18 items passed, 4598 s
+    PASS  coverage     3 of 3 items passed, 4863 s
+    PASS  lvs          12 of 12 items passed, 4971 s
+    FAIL  electrical   28 of 29 items passed, 5026 s
+    PASS  slack        63 of 63 items passed, 5029 s
+    PASS  gatesim      24 of 24 items passed, 5083 s
+    PASS  mutants      2 of 2 items passed, 5482 s
+    PASS  drc          3 of 3 items passed, 5801 s
+    PASS  rtl          7 of 7 items passed, 5826 s
+    PASS  goals        7 of 7 items passed, 0 s
+
+lock, rebuilt, design, size, structure, grid, parasitics, corners,
+routing, macros, power, exceptions, clocks, constrained, sdc and ir passed
+too. It was stopped while ``faults`` ran, the rows were removed (commit
+3a0cb0d), and the whole run was started again on 14 cores.
+
+The second whole run, ``make signoff-tool SIGNOFF_FLAGS=--record
+SIGNOFF_CORES=14`` at commit 3a0cb0d with ``signoff/pending`` empty, ran
+2 hours 6 minutes and passed::
+
+    PASS  equiv        6 of 6 items passed, 215 s
+    PASS  electrical   28 of 28 (worst capacitance u_replay1.u_macro/A_DOUT[22]
+                       60.68 fF against 64 fF, slow corner)
+    PASS  lvs          12 of 12 items passed, 2327 s
+    PASS  drc          3 of 3 items passed, 3537 s
+    PASS  mutants      2 of 2 items passed, 3869 s
+    PASS  rtl          7 of 7 items passed, 4325 s
+    PASS  gatesim      24 of 24 items passed, 4576 s
+    PASS  power        6 of 6 items passed, 5058 s
+    PASS  ir           2 of 2 items passed, 5345 s
+    PASS  faults       1 of 1 items passed, 2222 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS nooksack_dll: 31 passed; not applicable: frozen, levels, record
+
+Its figures: setup +0.280 ns (func, slow, ``ahb_haddr[9]`` to
+``u_ahb_regs.ahb_hrdata[4]``), hold +0.059 ns (fast corner, func and test
+modes; +0.278 ns func slow), static IR drop 0.169% on VSS and 0.147% on VDD,
+power 138.7 mW on the ``workload`` run at the typical corner (an estimate
+without glitch power), cell area 1.402 mm2, wire 5.76 m. The ``record``
+check wrote them to ``runs/signoff.csv``. ``rtl`` left 9 of 36,587 compare
+points to random runs, bits of ``u_tx_lcrc.sequence_part``.

@@ -456,6 +456,31 @@ Figures with a dash were not measured in that run.
      - 0
      - 0 markers (router)
      - 2.011 (67%)
+   * - trials of 2026-12-28
+     - d342a26 clock stage on ``full18``'s placement; first ECO round of
+       48dd5cf and variants on ``full18``'s route
+     - clock tree; ECO legalization or first round (``full21.rst``,
+       section 2)
+     - --
+     - --
+     - --
+     - --
+     - 0 markers (router, one ECO round)
+     - --
+   * - ``full21``
+     - d342a26 to route, c2c5f7c ECO, c1e6e7d antenna ECO (root buffers
+       beside their gates, ECO buffers at their pins, per-clock trim
+       limits), from an empty build on 12 threads
+     - GDS, views, ``make signoff-tool``: SIGNOFF PASS (31 passed); own scripts 5 of
+       5 (insertion 2.606 ns at most)
+     - -0.252 (global route); -0.870 (routed, extracted); +0.156 (ECO);
+       +0.280 (sign-off)
+     - --
+     - +0.137 slow, +0.060 fast (global route); +0.234 slow (ECO);
+       +0.059 fast (sign-off)
+     - 0
+     - 0 (drc 3 of 3)
+     - 2.002 (67%)
 
 Records of the runs follow in ``place1.rst``, ``cts3.rst``,
 ``place5.rst`` to ``place14.rst``, ``cts4.rst``, ``route1.rst``, ``full1.rst``,
@@ -464,8 +489,9 @@ Records of the runs follow in ``place1.rst``, ``cts3.rst``,
 ``full7.rst``, ``full8.rst``, ``full9.rst``, ``closure.rst``, ``cts5.rst``,
 ``cts6.rst``, ``cts7.rst``, ``full10.rst``, ``full11.rst``, ``release11.rst``,
 ``release12.rst``, ``cts8.rst``, ``full12.rst``, ``full13.rst``,
-``full14.rst``, ``full15.rst``, ``full16.rst``, ``full17.rst``, ``full18.rst``
-and ``full19.rst`` (runs full19 and full20), and the bench
+``full14.rst``, ``full15.rst``, ``full16.rst``, ``full17.rst``, ``full18.rst``,
+``full19.rst`` (runs full19 and full20) and ``full21.rst`` (with the trials
+before it), and the bench
 measurement of ``workload_vc.rst``. For the full runs the DRC column counts
 sign-off DRC markers. The cell area includes the seven SRAMs (0.600 mm2) unless
 stated, and the percentage is of the core.

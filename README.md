@@ -15,9 +15,9 @@ A built-in memory test (March C-, solid and checkerboard backgrounds) checks
 all seven SRAMs through their BIST ports from the ports `mbist_run`,
 `mbist_done` and `mbist_fail[6:0]`.
 
-![Routed layout, run full18](runs/full18_small.png)
+![Routed layout, run full21](runs/full21_small.png)
 
-The picture shows the routed block of run full18: the staging SRAMs in the
+The picture shows the routed block of run full21: the staging SRAMs in the
 north row and the upper middle row, the phase table below the east one, the
 replay SRAMs in the south row, the sample spine down the centre with its
 register arrays at the north and south edges, and the logic bands between the
@@ -32,6 +32,7 @@ rows.
 | mends of 1.1 | 88cb164 | 1.1 with the RTL, constraint and flow mends below, in the outline and pins of 1.1, layout of run full15 | SIGNOFF PASS, own scripts 4 of 4 (`runs/full15.rst`); its GDS breaks the kit's antenna rule inside one SRAM, which the sign-off does not see (`runs/full16.rst`); no release run |
 | antenna mend | 4ed24e8 | the mends of 1.1 with an antenna diode at every SRAM input except the clock pins, layout of run full17 | not signed off: misses the insertion-delay target (2.761 ns lclk, 2.820 ns tclk); the sign-off's checks passed in parts, no whole run (`runs/full17.rst`); own scripts 4 of 5 |
 | antenna mend, second layout | b6e2747 | the antenna mend with diodes also at the gates that SRAM outputs drive, diodes joined to their pins' nets after repair, late clock pads taken out and the antenna ECO stage, layout of run full18 | not signed off: whole sign-off run failed `electrical` (SRAM output capacitance after the ECO buffers) and the own clock script (insertion 2.822 ns lclk, 2.851 ns tclk); `rtl`, `drc`, `lvs`, `slack`, `antenna` and the GDS antenna check passed (`runs/full18.rst`) |
+| clock and ECO mend | 3a0cb0d | the antenna mend with root buffers fixed beside their clock gates, ECO buffers inserted at their driving pins and per-clock trim limits, layout of run full21 (views at 73586fc) | SIGNOFF PASS, own scripts 5 of 5; no release run (`runs/full21.rst`) |
 
 Release 1.0 and release 1.1 passed the sign-off command. Release 1.1 is not
 signed off, because the project's clock script, measured at the sign-off's
@@ -44,40 +45,37 @@ same stage inputs, had failed the sign-off's `rtl` check in `make signoff`
 alone (`runs/release11.rst`). That check's verdict in a whole run varies on
 identical inputs, for a reason that its output does not give.
 
-## Antenna mend
+## Layout of run full21
 
-The GDS of the mends (run full15's layout, rebuilt from commit 8b8c61b)
-breaks the kit's antenna rule inside `u_replay0` at its input
-`A_BIST_ADDR[5]`: cumulative metal ratio 254.3 on Metal4 against 200,
-measured on the GDS with the SRAM's own metal and gates. The sign-off's
-`antenna` check reads the routed database, which knows an SRAM only by its
-LEF, and passed. The `grt` stage now places an antenna diode in front of
-every SRAM signal input other than the clock pins and on the cell of every
-gate that an SRAM output drives, before the first route, and joins each
-diode that design repair moved off its pin's net to that net again
-(`flow/macro_diodes.tcl`, implementation flow document section 8). An
-`antenna_eco` stage after the ECO stage sizes up any gate still over a
-ratio (`flow/antenna_eco.tcl`, section 9.1). The own script `make
-own-antenna` (`tests/antenna/run.sh`) runs the kit's antenna deck on
-`final.gds`, made stricter at run time so that a driver or diode counts
-only from the metal layer that joins it; it fails on any ratio over 220
-and lists each ratio from 200 to 220.
+Run full21 (`runs/full21.rst`) laid the block out from an empty build on
+12 threads; commit c1e6e7d rebuilds it, and its views are those of commit
+73586fc. What its flow does beyond the stock steps, for the faults that the
+layouts of runs full15 to full18 showed:
 
-Run full18 (`runs/full18.rst`) laid the block out from an empty build with
-2,131 such diodes (1,864 at SRAM inputs, 267 at gates): the GDS check
-passes, with three standard-cell gate pairs at 201.1 to 203.4 listed, and
-the sign-off's `antenna` check passes. The insertion-delay target (2.7 ns)
-is still missed: 2.822 ns on lclk and 2.851 ns on tclk, at the replay
-read-data flops, whose clock gate drives a root buffer 240 um away alone.
-Runs full16 and full17 (`runs/full16.rst`, `runs/full17.rst`) missed it
-too, on other branches. Two trials of the ECO stage on run full18's route
-(`runs/full19.rst`) show the way: moving that root buffer beside its gate
-(commit a68dd42, run full19) brought lclk to 2.672 ns and tclk to
-2.702 ns; with the ECO limits lowered to 2.58 ns as well (run full20, not
-committed) every clock met the target, but setup on the flow's extraction
-fell to -0.274 ns at the AHB read registers. The sign-off has not been run
-on either trial. The flow at commit a68dd42 and later builds run full19's
-layout, not run full18's.
+- Antennas. The `grt` stage puts an antenna diode in front of every SRAM
+  signal input other than the clock pins (1,864) and on the cell of every
+  gate that an SRAM output drives (267), and joins each diode that design
+  repair moved off its pin's net to that net again
+  (`flow/macro_diodes.tcl`, implementation flow document section 8). The
+  `antenna_eco` stage sizes up a gate still over a ratio after the ECO
+  rounds (section 9.1; run full21: `ahb_irq`'s output buffer). `make
+  own-antenna` (`tests/antenna/run.sh`) runs the kit's antenna deck on
+  `final.gds`, made stricter at run time so that a driver or diode counts
+  only from the metal layer that joins it; it fails on any ratio over 220
+  and lists each ratio from 200 to 220.
+- Clock gate root buffers. The clock stage fixes each register tree's root
+  buffer that legalization put more than 50 um from its clock gate beside
+  the gate, before the branches are balanced (section 7.3). In run full21
+  the replay read gate's root buffer stands 13.0 um from it (229 um before),
+  and the balance target from the muxes is 1.528 ns.
+- ECO buffers. A violating net whose driver has no stronger twin, such as
+  an SRAM output, gets a buffer inserted at the driving pin, one for each
+  pin; a pin that already drives an ECO buffer is not buffered again
+  (section 9.1). In run full21 legalization put the 11 buffers 24.0 to
+  126.5 um from their pins.
+- Clock pads. On the routed database, a clock delay cell whose latest sink
+  lies over 2.58 ns (lclk) or 2.62 ns (cclk, sclk) is made faster or taken
+  out (section 9.1). Run full21 swapped two.
 
 ## Mends after release 1.1
 
@@ -104,98 +102,106 @@ from a clean checkout of a release commit) has been made for the mends.
 | timer write after a cclk reset (`ahb_regs`, 6d0f964) | a write of `REPLAY_TIMEOUT` or `ACK_LATENCY` whose data phase fell in the first cclk cycle after a cclk reset was replaced at the lclk side by the reset value; the flag that selects the reset value is now set only up to the first edge after the reset | `cclkreset` run, each timer written in cycles 1 to 16 after a cclk reset (verification document, section 1.11) |
 | hand-off SDC and models (`flow/views.tcl`) | each mode's view is written from that mode's full constraints, with uncertainty and derates; the timing groups of each pin are written in a fixed order, so that every writing of a model is the same | `rebuilt` check, 9 of 9 on run full15's views |
 | insertion measurement (`tests/clock/skew.tcl`) | insertion is timed at the sign-off slow-corner parasitics (maximum RC) with the late derate, and skew is the spread of late arrivals | own clock script |
-| clock tree (`flow/cts.tcl`, `flow/eco.tcl`) | delay cells planned from slow-corner delays, upper tree levels kept to one side of the spine, mux root buffers beside the muxes (`runs/cts8.rst`); on the routed database, delay cells of branches later than 2.65 ns are swapped for faster ones (run full15: 33 cells) | own clock script: insertion 2.677 ns at most |
+| clock tree (`flow/cts.tcl`, `flow/eco.tcl`) | delay cells planned from slow-corner delays, upper tree levels kept to one side of the spine, mux root buffers beside the muxes (`runs/cts8.rst`); on the routed database, delay cells of branches later than the clock's limit are made faster | own clock script |
 | ECO hold cells (`flow/eco.tcl`) | setup-critical loads are moved off the hold cells that global route placed on its pessimistic clock estimate, where the extracted hold allows (run full13: 1 ns on the memory test's address counter) | ECO stage reports, sign-off slack |
 | SRAM diodes (`flow/macro_diodes.tcl`, 00f21c1, 05f3104, 184e8b2) | an antenna diode in front of each of the 1,864 SRAM signal inputs other than clock pins and on each of the 267 gates that SRAM outputs drive, placed before the first route and joined to their pins' nets again after design repair; the GDS of 8b8c61b broke the kit's antenna rule inside `u_replay0` (254.3 against 200) | `make own-antenna` on the GDS: fails on 8b8c61b's GDS, passes on runs full17 and full18 |
-| antenna ECO (`flow/antenna_eco.tcl`, c666bb9) | a gate still over an antenna ratio after the ECO rounds is sized up to a twin with enough gate area; run full18's router diodes for the `ahb_irq` output buffer stood 75 to 102 um from it and its Metal2 ratio stayed at 310 through two ECO rounds | a trial on run full18's second-round database: the net cleared, no router marker; nothing left to size on run full18's final database |
-| late clock pads (`flow/eco.tcl`, 184e8b2) | a `sg13g2_buf_2` clock pad whose sinks are still late is taken out, and the limit is 2.62 ns (was 2.65) | own clock script: misses on run full18 (section Antenna mend) |
+| antenna ECO (`flow/antenna_eco.tcl`, c666bb9, c1e6e7d) | a gate still over an antenna ratio after the ECO rounds is sized up to a twin with enough gate area, and legalized even where it was locked or fixed; router diodes for the `ahb_irq` output buffer stood 75 to 102 um from it and its Metal2 ratio stayed at 310 through the ECO rounds (runs full18 and full21) | run full21: that buffer sized to `sg13g2_buf_8`, 0 antenna violations, 0 router markers |
+| late clock pads (`flow/eco.tcl`, 184e8b2, 48dd5cf) | a `sg13g2_buf_2` clock pad whose sinks are still late is taken out; the limits are 2.58 ns on lclk and 2.62 ns on cclk and sclk | own clock script: missed on run full18 (2.822 lclk, 2.851 ns tclk), met on run full21 (2.606 ns at most) |
+| clock gate root buffers (`flow/cts.tcl`, d342a26) | a register tree's root buffer more than 50 um from its clock gate is fixed beside the gate before the branches are balanced; in run full18 the replay read gate drove its root buffer 229 um away alone | own clock script, as above |
+| ECO pin buffers (`flow/eco.tcl`, 48dd5cf, c2c5f7c) | each violating driver pin without a stronger twin gets its own buffer, inserted at the pin (it was one buffer a round for an SRAM's first output pin, at the macro's origin), and is not buffered again | sign-off `electrical`: failed on run full18 (125.6 fF against 64 fF at `u_replay1.u_macro/A_DOUT[32]`); run full21 in section Status |
 
 Each new test of the first eleven mends failed on the RTL of release 1.1,
 and the timer-write cases fail on the RTL of commit 33c81a4, before their
-mend. No ECO script or patch was dropped or set aside: run full15 ran the
-three ECO rounds of `flow/eco.tcl` within `make finish` from an empty
-build, so every script that its layout uses runs in the build, and none is
-kept outside it.
+mend. No ECO script or patch is kept outside the build: every repair step
+of run full21's layout runs within `make finish` from an empty build. Some
+of them found nothing to do on it and stay in the flow as steps that act
+only on what they find: the ECO stage's move of a root buffer far from its
+gate, its hold-cell bypass, and its second `func` and its `shift` rounds.
 
 ## Status
 
-The figures below come from run full18 (`runs/full18.rst`) unless the row
-names another run. `make signoff-tool SIGNOFF_FLAGS=--record` ran the whole
-sign-off on its layout at commit b6e2747 ("full18 sign-off"), and `make
-signoff-own` the project's own scripts.
+The figures below come from run full21 (`runs/full21.rst`) unless the row
+names another run. `make signoff-tool SIGNOFF_FLAGS=--record
+SIGNOFF_CORES=14` ran the whole sign-off on its layout at commit 3a0cb0d
+("full21 sign-off"), and `make signoff-own` the project's own scripts on
+the same build, with the scripts of commit 73586fc.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | electrical failed (19 of 28: capacitance at `u_replay1.u_macro/A_DOUT[32]` 125.6 fF and `A_DOUT[29]` 83.87 fF against 64 fF, slow corner); every other check that had ended passed; `faults` and `record` had not ended when these figures were written | full18 sign-off | not signed off |
-| Setup, func, slow corner (1.08 V, 125 C) | 0 ns | slack 63 of 63 passed | full18 sign-off | met (figure not read off) |
-| Setup, func, typical / fast corner | 0 ns | slack 63 of 63 passed | full18 sign-off | met (figure not read off) |
-| Setup and recovery, shift and capture, slow corner | 0 ns | slack 63 of 63 passed | full18 sign-off | met (figure not read off) |
-| Hold, func, slow / typical / fast | 0 ns | slack 63 of 63 passed | full18 sign-off | met (figure not read off) |
-| Hold, shift and capture, slow / typical / fast | 0 ns | slack 63 of 63 passed | full18 sign-off | met (figure not read off) |
-| Slew, capacitance, fanout | Liberty and SDC limits | 19 of 28; five SRAM output pins over their capacitance limit (worst 125.6 fF against 64) | full18 sign-off | missed |
-| DRC, LVS, antenna (routed database) | clean | DRC 3 of 3, LVS 12 of 12, antenna 1 of 1 | full18 sign-off | met |
-| Antenna ratios on the GDS, SRAMs' own metal and gates included | no marker over 220 (kit's limit 200; 200 to 220 listed) | three standard-cell gate pairs at 201.1, 201.7 and 203.4 (hold cells of the shift round at the west edge), no marker at an SRAM | full18, own script | met; the three ratios over 200 stand listed |
-| RTL against the final netlist (`rtl`) | proved or random-equal | 7 of 7 in the whole run; 8 of 36,587 compare points on random runs | full18 sign-off | met |
-| Final netlist against synthesis (`equiv`) | proved | 6 of 6 | full18 sign-off | met |
-| Static IR drop | under 3% | ir 2 of 2 passed | full18 sign-off | met (figure not read off) |
-| Power, workload, typical corner | -- | power 6 of 6 passed (figure not read off) | full18 sign-off | estimate (no glitch power) |
-| Insertion delay, slow corner, maximum RC, 5% OCV | under 2.7 ns | 2.822 lclk, 2.618 cclk, 2.614 sclk, 2.851 ns tclk | full18, own script | missed on lclk and tclk |
-| Skew per functional domain, slow | 0.6 ns | 0.531 lclk, 0.382 cclk, 0.311 ns sclk | full18, own script | met |
-| Skew on tclk, slow | 0.8 ns | 0.640 ns | full18, own script | met |
-| Hold-cell share | under 8% | 2.33% (2,020 cells) | full18, own script | met |
-| Scan shift, eight chains, final netlist | pass | pass, 11,274 flip-flops | full18, own script | met |
-| Control outputs after reset, four-state | no X | none | full18, own script | met |
-| Floorplan and scan rules | 47 rules | 47 pass | full18, own script | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS nooksack_dll: 31 passed; not applicable: frozen, levels, record | full21 sign-off | signed off |
+| Setup, every mode and corner (slow: 1.08 V, 125 C) | 0 ns | worst +0.280 (func, slow; `ahb_haddr[9]` to `u_ahb_regs.ahb_hrdata[4]`) ns; slack 63 of 63 passed | full21 sign-off | met |
+| Hold, every mode and corner | 0 ns | worst +0.059 (func and test modes, fast); +0.278 func slow ns; slack 63 of 63 passed | full21 sign-off | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | electrical 28 of 28; worst capacitance `u_replay1.u_macro/A_DOUT[22]` 60.68 fF against 64 fF (slow) | full21 sign-off | met |
+| DRC, LVS, antenna (routed database) | clean | DRC 3 of 3, LVS 12 of 12, antenna 1 of 1 | full21 sign-off | met |
+| Antenna ratios on the GDS, SRAMs' own metal and gates included | no marker over 220 (kit's limit 200; 200 to 220 listed) | one standard-cell gate pair at 200.8 (input of the hold cell `hold38099`), no marker at an SRAM | full21, own script | met; the ratio over 200 stands listed |
+| RTL against the final netlist (`rtl`) | proved or random-equal | 7 of 7; 9 of 36,587 compare points on random runs | full21 sign-off | met |
+| Final netlist against synthesis (`equiv`) | proved | 6 of 6 | full21 sign-off | met |
+| Static IR drop | under 3% | 0.169% (VSS, 2.03 mV), 0.147% (VDD) | full21 sign-off | met |
+| Power, workload, typical corner | -- | 138.7 mW on the `workload` run (clock 26.0, SRAMs 34.3 mW) | full21 sign-off | estimate (no glitch power) |
+| Insertion delay, slow corner, maximum RC, 5% OCV | under 2.7 ns | 2.576 lclk, 2.595 cclk, 2.381 sclk, 2.606 ns tclk | full21, own script | met |
+| Skew per functional domain, slow | 0.6 ns | 0.480 lclk, 0.428 cclk, 0.171 ns sclk | full21, own script | met |
+| Skew on tclk, slow | 0.8 ns | 0.480 ns | full21, own script | met |
+| Hold-cell share | under 8% | 1.64% (1,410 cells) | full21, own script | met |
+| Scan shift, eight chains, final netlist | pass | pass, 11,274 flip-flops | full21, own script | met |
+| Control outputs after reset, four-state | no X | none | full21, own script | met |
+| Floorplan and scan rules | 47 rules | 47 pass | full21, own script | met |
 | Transmit / receive cycles per 256-byte TLP (transmit on VC1 and on the workload mix, three TLPs in four on VC1) | 18 | 18.00 / 17.69; transmit on VC0 alone 42.88 (one such TLP in flight, specification section 4.1) | bench `workload`; `runs/workload_vc.rst` | met on VC1 |
 | Replay start | 12 link cycles | 9 | bench `replay` | met |
 | Idle cycles at a VC switch, with random table reads during weight-1 phases | 0 | 0 | bench `vcswitch` | met |
 | Memory test length | 5,129 lclk cycles | 5,129 | bench `resets` | met |
 | Memory test against planted faults | every case | 17 of 17 | `make mbist-faults` in CI at 0719118 | met |
-| Bench runs, gate-level runs | all pass | bench 18 of 18, gatesim 24 of 24 | full18 sign-off | met |
-| Coverage, lines / branches | 90% / 90% | coverage 3 of 3 | full18 sign-off | met |
-| Mutants, all / control | 85% / 70% | mutants 2 of 2, survivor 31 (all draw) as before | full18 sign-off | met; survivors in `doc/verification.rst`, section 3 |
-| Die area (outline of release 1.0) | at most 3,060,000 um2 | 3,059,389 um2 (2135.52 x 1432.62 um) | full18 sign-off | met |
-| Cells, buffers and ties aside | about 32,000 estimated; sign-off bar 96,000 | size 2 of 2 passed | full18 size check | over the estimate, reasons by unit in `doc/specification.rst` section 10 |
-| Utilization | 50 to 54% at the start | 52.5% at the start, 68% routed | full18 flow | met |
-| CI (`.ci/run`, empty HOME) | pass | passed at 33c81a4 | CI | not run on the commits of runs full15 to full18 |
+| Bench runs, gate-level runs | all pass | bench 18 of 18, gatesim 24 of 24 | full21 sign-off | met |
+| Coverage, lines / branches | 90% / 90% | coverage 3 of 3 | full21 sign-off | met |
+| Mutants, all / control | 85% / 70% | mutants 2 of 2, survivors 31 (all draw) and 100 (control draw) as before | full21 sign-off | met; survivors in `doc/verification.rst`, section 3 |
+| Die area (outline of release 1.0) | at most 3,060,000 um2 | 3,059,389 um2 (2135.52 x 1432.62 um) | full21 sign-off | met |
+| Cells, buffers and ties aside | about 32,000 estimated; sign-off bar 96,000 | size 2 of 2 passed | full21 sign-off | over the estimate, reasons by unit in `doc/specification.rst` section 10 |
+| Utilization | 50 to 54% at the start | 52.5% at the start, 67% routed | full21 flow | met |
+| CI (`.ci/run`, empty HOME) | pass | passed at the landing of a66004c (8,756 s) | CI | not run here on the commits from d342a26 on |
 
 ## Closed and open
 
+Closed for the layout of run full21: the SRAM outputs over their
+capacitance limit on run full18's layout, by one ECO buffer for each
+violating pin inserted at that pin (sign-off `electrical` 28 of 28); the
+insertion-delay target, by root buffers fixed beside their clock gates and
+per-clock trim limits (2.606 ns at most, own clock script); the antenna
+ECO stage on a locked or fixed cell; one layout pass from an empty build
+and the whole sign-off run on it with the own scripts 5 of 5 (SIGNOFF PASS, 31 passed).
+
 Closed for the antenna mend: the antenna fault inside `u_replay0` of the
 mends' GDS, by a diode in front of every SRAM signal input other than the
-clock pins (runs full17 and full18: no ratio over 200 at any SRAM pin on
-the GDS); a diode at every gate that an SRAM output drives, and every
-diode joined to its pin's net again after design repair (run full18: 67
-diodes joined again); the antenna ECO stage for gates that the router's
-diodes cannot protect; the own GDS antenna check, seen to fail on the GDS
-of 8b8c61b (254.3 inside `u_replay0`) and on a damaged copy of run
-full16's GDS (`antenna-plate`).
+clock pins (runs full17, full18 and full21: no ratio over 200 at any SRAM
+pin on the GDS); a diode at every gate that an SRAM output drives, and
+every diode joined to its pin's net again after design repair; the
+antenna ECO stage for gates that the router's diodes cannot protect; the
+own GDS antenna check, seen to fail on the GDS of 8b8c61b (254.3 inside
+`u_replay0`) and on a damaged copy of run full16's GDS (`antenna-plate`).
 
-Open for the antenna mend:
+Open for the layout:
 
-- Insertion delay is missed on lclk (2.822 ns) and tclk (2.851 ns) against
-  2.7 ns in run full18, at the replay read-data flops behind a clock gate
-  that drives its root buffer 240 um away alone (`runs/full18.rst`,
-  section 3). Run full19 (commit a68dd42) misses tclk by 2 ps; run full20
-  meets every clock but misses setup on the flow's extraction
-  (`runs/full19.rst`). No sign-off run on either.
-- The whole sign-off run on run full18 failed `electrical`: `u_replay1.u_macro/A_DOUT[32]` carries 125.6 fF and `A_DOUT[29]` 83.87 fF against the 64 fF limit at the slow corner (five pins over). Each ECO round buffered the SRAM output with an `sg13g2_buf_8` placed at the macro's origin, which legalization moved up to 258 um away, so the wire from the pin to the buffer stays long. Mend: place such a buffer at the driving pin. Its `faults` and `record` checks had not ended when this was written.
+- ECO buffers stand where legalization finds a gap of their width, 24.0 to
+  126.5 um from their driving pins in run full21, and the worst SRAM output
+  carries 60.68 fF against its 64 fF limit (`u_replay1` `A_DOUT[22]`). Fixing them beside the
+  pin moved the cells under them up to 127 um in a trial, so it was not
+  kept (`runs/full21.rst`, section 2).
+- An ECO round without a change writes its database with every cell
+  locked (run full21's second and third rounds); the `antenna_eco` stage
+  unlocks them when it sizes a cell, and leaves them locked otherwise.
+- The ECO stage legalizes a resized cell with every other cell locked; in
+  the trials on run full18's route a cell moved 175.8 um so, and which one
+  was not traced.
 - The diodes stand less close than intended: legalization puts many of
   them tens of microns from their pin (run full17: median 51 um, at most
-  275 um). The GDS check found no marker at an SRAM pin in runs full17 and
-  full18, but another route may.
-- Three standard-cell gate pairs (hold cells that the ECO stage's shift
-  round put at the west edge) stand at cumulative ratios of 201.1, 201.7
-  and 203.4 against the kit's 200, which the GDS check's acceptance lets
-  stand up to 220.
-- Each ECO round that buffers an SRAM output places the buffer at the
-  macro's origin, which legalization then moves up to 258 um away; in run
-  full18 `u_replay1`'s `A_DOUT[32]` passes through three such buffers.
+  275 um). The GDS check found no marker at an SRAM pin in runs full17,
+  full18 and full21, but another route may.
+- One standard-cell gate pair, the input of the hold cell `hold38099`,
+  stands at a cumulative ratio of 200.8 against the kit's 200, which the
+  GDS check's acceptance lets stand up to 220.
 - The sign-off's `antenna` check cannot see an SRAM's own metal; the own
   GDS check stands in. The sign-off accepts a pending row only for one of
   its checks that fails, so the gap has no row in `signoff/pending`.
 - `flow/antenna_eco.tcl` repeats the legalization and reroute steps of
-  `flow/eco.tcl` (about 14 lines) rather than sharing them.
+  `flow/eco.tcl` (about 20 lines) rather than sharing them.
 
 Closed for the mends after release 1.1: the eleven defects of release 1.1
 in the table above, each RTL mend with a directed test that fails on the
@@ -226,12 +232,8 @@ Open:
 - No release run has been made for the mends: one uninterrupted `make
   signoff` from a clean checkout of a release commit with an empty
   `build/`, then `--release` on that build.
-- The `credits` run's sequence wrap (commit 5ae5a44) came after the
-  sign-off run of run full15; the whole sign-off run on run full16, with
-  that bench, passed bench 18 of 18, coverage and mutants.
-- CI (`.ci/run` in a clean clone) has not run on the commits of runs full15
-  to full18; it passed at commit 33c81a4, whose function step judged the
-  RTL before the timer-write mend.
+- CI (`.ci/run`) passed at the landing of commit a66004c; it has not run
+  here on the commits from d342a26 on.
 - Global route times the clock nets on a fitted estimate that reads them
   about 0.6 ns slower than the routed tree, with larger skew between
   branches, so its hold repair places delay cells that the routed tree does
@@ -242,8 +244,8 @@ Open:
 - The sign-off's `rtl` check failed in some whole runs and passed in
   others on identical inputs: it failed in three of the six whole runs of
   release 1.1's layout and in the whole run of run full14, and passed in
-  both runs of the release run (`runs/release12.rst`) and in the whole run
-  of run full15. Its output does not say why, so a later run may meet it
+  both runs of the release run (`runs/release12.rst`) and in the whole
+  runs on runs full15, full18 and full21. Its output does not say why, so a later run may meet it
   again.
 - Mutant survivors 31 of the whole draw (a stuck inverter in the logic of
   `u_tx_lcrc.sequence_part_next`, which the block never selects) and 100 of
@@ -321,7 +323,7 @@ the earliest arcs for hold (`nooksack_dll_fast_min.lib`), the SDC of the three m
 and the pin order. The text views are kept under `views/`, each with a header
 naming its generator, and every sign-off run compares them with the ones just
 built (`[[rebuilt]]` in `signoff/nooksack_dll.toml`). The committed views come
-from run full18 (commit b6e2747), run full17's are at commit 4ed24e8, run full15's at commit 88cb164, release 1.1's at commit 76dae6b and
+from run full21 (commit 73586fc), run full18's are at commit b6e2747, run full17's at commit 4ed24e8, run full15's at commit 88cb164, release 1.1's at commit 76dae6b and
 release 1.0's at commit c3f5f2f. `doc/integration.rst` gives the integration
 notes.
 
@@ -337,7 +339,8 @@ OpenSTA, KLayout, Verilator, Icarus Verilog, SymbiYosys with ABC (for
 The verdict of the sign-off's `rtl` check in a whole run has varied on
 identical inputs (`runs/release11.rst`, `runs/release12.rst`,
 `runs/full14.rst`, `runs/full16.rst`). It passed in the whole run on run
-full15 and alone on run full17, so `signoff/pending` holds no row. Where a whole run fails that check again
+full15, alone on run full17 and in the whole runs on runs full18 and
+full21, so `signoff/pending` holds no row. Where a whole run fails that check again
 while it passes alone on the same build, the check run alone stands in, as
 a pending row whose reason starts with 'tool:'.
 
